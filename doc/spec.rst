@@ -322,3 +322,341 @@ With p = ceil(16 / ``COLUMNS``) output passes, compute takes 17,388 p + 4,608 cy
      - yes
 
 Eight columns is the smallest count that meets the throughput. With ``COLUMNS`` other than 8 an output word fills over several passes, and the writer merges it by read-modify-write on the written group, whose port is otherwise idle.
+
+Pipeline
+--------
+
+Every stage is sized for one 677.97 ps period at SS, with 5% OCV and 20 ps of setup uncertainty.
+That leaves room for 12 to 15 simple gate levels: a 32-bit add fills most of a stage and an 8 x 8 multiply more than one.
+Every port input goes straight into a flip-flop and every port output, the ready signals included, comes straight from one, because the port budgets leave only 300 to 400 ps inside the block.
+Where placed timing at SS (with scan, clock gates, OCV and uncertainty) misses the period on a path by more than 5%, the path is fixed in the RTL rather than in the layout.
+
+Activation and weight path
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An activation word takes seven stages from its feature address to the accumulator.
+Two of them carry the word from the bank to the columns, because the SRAM access and the bank mux leave no time in the read stage for the broadcast.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - logic
+     - registered in
+   * - address
+     - feature word address of the pixel, tap and input pass
+     - SRAM address and enable (``hoc_sequencer``)
+   * - read
+     - SRAM access (218 ps, 240 ps with the 10% derate of the typical-only macro view), four-way bank mux, group select
+     - activation register at the bank row
+   * - broadcast
+     - wire from the south centre to every column
+     - window register, one copy in each column
+   * - multiply
+     - 8 x 8 signed product in each processing element, partial products reduced to carry-save
+     - two vectors in each processing element
+   * - compress
+     - 3:2 compressors down the column, 16 vectors to 2
+     - two vectors in each column
+   * - add
+     - final 19-bit add
+     - column sum
+   * - accumulate
+     - bias at the first tap or the running sum, plus the column sum, 32 bits
+     - accumulator
+
+A weight word takes the same two stages: it is registered after the weight bank mux at the bank row, then once in each column, and is written into the processing elements' weight registers.
+The 18 weight registers of one column and slot share one ``hoc_clock_gate``, so ``COLUMNS`` x 18 gates hold the weights.
+The weight for the next tap is selected one cycle ahead into a register of its own in every processing element, so no select lies in the multiply stage.
+
+The multiply and column sum take three LVT stages.
+In two stages they miss the period by 100 to 280 ps at SS even in SLVT, which would also break the 28% SLVT limit.
+
+Requantizer
+~~~~~~~~~~~
+
+The requantizer takes the ``COLUMNS`` accumulators of a pixel one a cycle, which fits because a pixel takes at least 9 cycles.
+The product with SCALE is pipelined over two or three stages, followed by the rounding shift, the saturation, the ReLU on layers 1 to 3, and the zero rules for positions outside the frame and channels from C up.
+The bytes are assembled into the output word, which is written into the other feature group.
+With ``COLUMNS`` other than 8 a word fills over several passes and is merged by read-modify-write on the written group.
+On layer 4 only column 0 is used, and its result indexes the sigmoid table and leaves for ``hoc_mask_post`` as a logit.
+
+Mask and pixel path
+~~~~~~~~~~~~~~~~~~~
+
+``hoc_mask_post`` blends each logit with last frame's value in the tile's slot and writes *N* and the updated ring back in place.
+After the tile's last logit the tile joins the queue of mask tiles and leaves on ``mask_``.
+
+For a paired pixel tile, the mask values are computed ahead of the pixel beats: *E* is read from the slot with the ring and edge rules, *u* follows from the bilinear weights, *h* is written into the feather line buffer, and the vertical pass gives *m*, two values a cycle.
+``hoc_blender`` registers the ``pass_`` and ``virt_`` beats at the ports, computes *g*, then *A'* and *C'*, then *t*, then the passthrough product and the clamped sum, and registers the result on ``comp_``.
+Each of the two products takes more than one stage.
+
+The latency from a taken ``pass_`` and ``virt_`` beat to its ``comp_`` beat is fixed, and is at most 10 cycles while ``comp_tready`` stays high.
+When ``comp_tready`` falls the pipeline holds its beats and ``pass_tready`` and ``virt_tready`` fall, and no beat is lost or repeated.
+The next tile's first rows of *h* are written into the line buffer during the current tile's last row, so the latency and the rate hold across tile boundaries.
+
+Clocks and resets
+-----------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - registers
+   * - ``clk``
+     - 677.97 ps (1.475 GHz)
+     - SoC clock, shared with the ISP and the display pipe
+     - every unit except ``hoc_regs``
+   * - ``cfg_clk``
+     - 1,355.93 ps (737.5 MHz)
+     - ``clk`` divided by two outside the block, rising edges aligned with ``clk``
+     - ``hoc_regs``
+
+The two clocks come from one source and are timed as one synchronous pair.
+A path from one to the other is timed at one core period, the closest pair of rising edges, so the core reads the settings in ``hoc_regs`` directly and no path between the clocks has a synchronizer.
+The four-phase window transfer is there because each side has its own reset, not for metastability.
+Setup uncertainty is 20 ps and hold uncertainty 8 ps on both clocks.
+
+Resets
+~~~~~~
+
+Each reset input passes a two-stage synchronizer (``hoc_sync``) of its own clock and a two-stage distribution tree, whose last stage has one register for each unit.
+The units see an active-high synchronous reset, asserted 4 cycles of its clock after the input falls and released 4 cycles after the input rises.
+The core's distributed reset also reaches ``hoc_regs`` as ``core_in_reset``, read directly because the clocks are synchronous.
+No register has an asynchronous reset, and the memories are never cleared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - core
+     - configuration
+   * - ``rst_n`` alone
+     - Tiles in flight are dropped, every unit returns to its reset state, and MISMATCH and TILES are cleared. Every stream's ``_tready`` and ``_tvalid`` are low while it lasts, and each input is then dropped up to its next start beat.
+     - The registers keep their values. STATUS.CORE_RESET reads 1 and every window access is answered with SLVERR without a request to the core.
+   * - ``cfg_rst_n`` alone
+     - ENABLE clears, so the core finishes its tiles in flight and takes no new tile. A window access that the core has taken is completed.
+     - The registers and the staging word return to their reset values, a response in flight is lost, and the AXI4-Lite ready and valid outputs are low while it lasts.
+   * - both
+     - As for ``rst_n`` alone, with ENABLE cleared.
+     - As for ``cfg_rst_n`` alone. The transfer pair leaves reset with request and acknowledge low.
+
+A reset input must stay low until the logic behind it has been cleared, so that its rising edge leaves a block that holds no state from before.
+The minimum length is the time for the reset to reach the logic plus the time to clear it.
+A synchronous reset clears a register at its first edge, and the longest clearing is that of the window transfer pair.
+
+After a core reset starts, a request that the core answered just before it must be withdrawn before the core leaves reset, or the core would serve it twice.
+``hoc_regs`` lowers ``window_req`` at its first ``cfg_clk`` edge after ``window_ack`` rises, up to two core cycles later, and the core sees it one cycle after that.
+After a configuration reset starts, the core finishes the access that it has taken, answers it and lowers ``window_ack`` once ``window_req`` is low.
+The core answers a window access within six core cycles of taking it and lowers ``window_ack`` in the cycle after it sees ``window_req`` low, so ``hoc_regs`` sees ``window_ack`` low within four ``cfg_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ``rst_n`` (``clk`` cycles)
+     - ``cfg_rst_n`` (``cfg_clk`` cycles)
+   * - synchronizer
+     - 2
+     - 2
+   * - distribution tree
+     - 2
+     - 2
+   * - clearing the units and the transfer pair
+     - 4
+     - 4
+   * - minimum length
+     - 8
+     - 8 (16 ``clk`` cycles)
+
+Both resets may be asserted and released in any order and at any time relative to each other.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every register bank of 8 bits or more that has an enable is clocked through ``hoc_clock_gate``, which wraps the kit's integrated clock gate cell with its test enable on ``scan_en``.
+The enable of every gate includes the unit's reset, so every gate is open while a reset lasts.
+Without it, a bank whose enable is low during a reset never sees its synchronous reset.
+Valid and handshake registers are never gated.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``clk``
+     - ``cfg_clk``
+     - timing checked
+   * - ``func``
+     - 0
+     - 677.97 ps
+     - 1,355.93 ps
+     - setup at SS with 5% OCV, hold at SS and FF, the port budgets of the interface document
+   * - ``shift``
+     - 1
+     - 10 ns (100 MHz)
+     - 10 ns (100 MHz)
+     - setup and hold of the chains at SS and FF, with ``scan_in`` and ``scan_out`` constrained
+
+``scan_en`` is set by case analysis in each mode.
+In ``shift`` every clock gate is open through its test enable and every scan flop shifts.
+
+Scan
+----
+
+The flops are replaced by scan flops after the floorplan, and the chains are stitched by location after the first global placement, in a serpentine over vertical stripes from west to east.
+Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - value
+   * - chains
+     - 16
+   * - balance
+     - the longest chain at most 5% longer than the shortest
+   * - configuration flops
+     - at the head of chain 0, followed through a lockup latch by core flops
+   * - chain ends
+     - no chain ends on the first stage of a synchronizer
+
+The configuration domain has 200 to 400 flops, too few for a chain of its own within 5% of chains of about 1,000.
+The lockup latch is transparent while ``cfg_clk`` is low and sits beside the last configuration flop, so the core flop behind it sees the shifted bit half a cycle later, whatever the skew between the two clock trees.
+A chain that would end on a synchronizer's first stage has its last two flops swapped, because that stage would otherwise drive the ``scan_out`` port and its wire and lose settling time.
+A scan shift simulation passes a pattern through every chain.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle at 1.5:1, wide, with 63% starting utilization, fixed at RTL freeze.
+Utilization is the standard-cell area with scan flops plus the macro area, over the core area.
+The figures below start from the plan's cell estimate, and the first synthesis replaces it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - standard cells with scan flops (estimate)
+     - 13,000
+   * - 11 ``fakeram_256x64`` of 16.72 x 42 um
+     - 7,725
+   * - 3 ``fakeregfile_64x64`` of 8.36 x 28 um
+     - 702
+   * - total at 63%
+     - 34,011 of core, 226 x 151 um
+
+Macros
+~~~~~~
+
+The macros' pins lie on M4 along their west edge in R0.
+Only the orientations R0, MY, MX and R180 are used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - count
+     - place
+     - orientation
+   * - feature banks, ``fakeram_256x64``
+     - 8
+     - one row along the south core edge, group A west and group B east, with the bank mux, broadcast root and requantizer between the groups at the south centre
+     - group A MY and group B R0, pin edges toward the centre
+   * - weight banks, ``fakeram_256x64``
+     - 3
+     - along the north core edge, above the west half of the array
+     - pin edges toward the array's centre
+   * - mask store and feather line buffer, ``fakeregfile_64x64``
+     - 3
+     - north-east, above ``hoc_mask_post``
+     - pin edges toward ``hoc_mask_post``
+
+Every pin edge faces a channel of about 8 um.
+A channel beside a 42 um macro has 336 um2, enough for about five hold buffers on each of the macro's 75 inputs at under 20% of its area.
+The two macro rows take 84 um of the 151 um core height and leave about 65 um between them for the array.
+
+The array's columns stand as vertical stripes between the two macro rows, in order from west to east.
+``hoc_loader``, ``hoc_sequencer`` and ``hoc_regs`` are placed in the west, and ``hoc_mask_post`` and ``hoc_blender`` in the east beside their pins.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+   * - west
+     - ``isp_``, centred
+     - 48
+   * - east
+     - ``pass_``, ``virt_``, ``comp_``, from north to south
+     - 245
+   * - north
+     - ``axil_`` with ``cfg_clk`` and ``cfg_rst_n`` in the west half, ``mask_`` in the east half
+     - 116 and 44
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, centred
+     - 35
+
+The east edge follows the display pipe's order, which is the integration agreement.
+From north to south come ``pass_``, ``virt_`` and ``comp_``, and each is ``_tdata`` in ascending bit order followed by ``_tvalid``, ``_tready``, ``_tlast`` and ``_tuser`` in ascending bit order.
+The floorplan check holds every pin to its edge and the east edge to this order.
+Signal routing uses M1 to M7.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails along the rows, M5 and M6 straps, and an M8 and M9 mesh that carries the block's supply pins.
+It is sized for a static drop of at most 3% of 0.63 V, 18.9 mV, on each rail.
+The macros alone draw 37.5 mW (3 mW for each ``fakeram_256x64`` and 1.5 mW for each ``fakeregfile_64x64``), 60 mA at 0.63 V, and 24 mW of it is in the south row of feature banks.
+The standard-cell power is taken from the sustained workload's activity, and the static drop analysis checks the grid with both.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the south centre and is built as a balanced tree from the die centre, with wire delay estimated on M5 and M6 and the SRAM clock pins in the same tree as the registers.
+The ISP and the display pipe balance their trees to 380 ps, and the port budgets are counted from the mean clock arrival at the registers, so a shorter tree in this block would make its port timing optimistic by the difference.
+The tree is therefore aimed just under the 380 ps cap, at 370 ps of insertion delay at SS to every register and macro clock pin.
+An ideal LVT tree over this die gives 325 to 360 ps, so the rest is added as delay near the root, and SLVT clock buffers are the fallback if the cap is exceeded.
+``cfg_clk`` enters on the north edge beside ``axil_`` and its tree is built to the same insertion delay, so the paths between the two clocks see only the difference of the trees.
+
+Slice placement
+---------------
+
+Each column's window, weight and accumulator registers are placed by script as bit-sliced columns in the column's stripe and fixed, and the tool places the logic around them.
+This follows the approach of ttihp-HDSISO8RS (high-density shift register), section "How it works", which places long register chains in regular, scripted columns rather than leaving them to random placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers in one column
+     - flops
+   * - window register (8 rows of 8 bits)
+     - 64
+   * - weight registers (8 processing elements x 18 slots x 8 bits)
+     - 1,152
+   * - accumulator
+     - 32
+   * - total, of 9,984 in 8 columns
+     - 1,248
+
+Processing element *r* takes band *r* of the stripe, counted from the south end, where the activation arrives from the broadcast root and the column sum leaves for the requantizer.
+In band *r* the 18 weights stand as eight bit columns, bit *b* of every slot in column *b* with the slots in order along it, and window byte *r* stands beside them as a ninth column.
+The accumulator's 32 bits stand at the south end of the stripe.
+The script finds the registers by query, places them on legal sites and marks them fixed, so that neither placement, repair nor the clock tree moves them.
+After routing, every scripted register must still be on its scripted site and in its scripted orientation, and the slice-placement check compares the routed design with the script's list.

@@ -1,0 +1,178 @@
+Integration
+===========
+
+bombazine-hoc is one flat ASAP7 block (top module ``hoc``) that sits between the ISP and the display pipe and serves both eyes.
+It takes the ISP's tile stream on its west edge, the passthrough and virtual pixel streams on its east edge, and returns the composited pixels on the east edge and the blended mask on the north edge.
+Software configures it through an AXI4-Lite slave on the north edge.
+The ports and registers are specified in the interface document, and the function in the specification.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - neighbour
+   * - west
+     - ``isp_``, centred
+     - 48
+     - ISP
+   * - east
+     - ``pass_``, ``virt_``, ``comp_``
+     - 244
+     - display pipe
+   * - north, west half
+     - ``axil_``, ``cfg_clk``, ``cfg_rst_n``
+     - 116
+     - configuration interconnect
+   * - north, east half
+     - ``mask_``
+     - 44
+     - mask store of the next frame
+   * - south, centre
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 35
+     - clock and reset, scan
+
+The east edge is the integration agreement with the display pipe and must not change.
+From north to south it carries ``pass_``, ``virt_`` and ``comp_``, and each stream's pins run in this order:
+
+1. ``_tdata`` in ascending bit order,
+2. ``_tvalid``, ``_tready`` and ``_tlast``,
+3. ``_tuser`` in ascending bit order.
+
+On the other edges the order within an edge is set by the pin placement and can follow the neighbour's wiring.
+
+Clocks
+------
+
+``clk`` is the SoC clock shared with the ISP and the display pipe.
+``cfg_clk`` is ``clk`` divided by two outside the block, from the same source, with its rising edges aligned with those of ``clk`` at the block's pins.
+The block times every path between the two clocks at one core period, so any skew between them at the pins counts against those paths and must be kept small.
+
+The ISP and the display pipe balance their clock trees to 380 ps of insertion delay at SS.
+This block's trees are aimed just under the same 380 ps cap, so its port registers see the clock when the neighbours' registers do.
+The top-level tree must deliver ``clk`` to this block's pin with the same latency as to the neighbours' clock pins, and ``cfg_clk`` with the same latency as ``clk``.
+
+Port timing
+-----------
+
+Every port input goes straight into a flip-flop and every port output comes straight from one.
+The budgets below are the share of the period outside the block, counted from the mean clock arrival at the registers, and the neighbours must deliver within them.
+The driving cell and load assumed on every port are given in the specification, section Port environment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside (ps)
+     - inside (ps)
+   * - ``isp_``
+     - ``clk``
+     - 373
+     - 305
+   * - ``pass_``, ``virt_``, ``comp_``
+     - ``clk``
+     - 271
+     - 407
+   * - ``mask_``
+     - ``clk``
+     - 339
+     - 339
+   * - ``axil_``
+     - ``cfg_clk``
+     - 610
+     - 746
+
+Resets
+------
+
+Each reset is active low, asserted and released at any time, and synchronized inside the block by its own clock.
+Both clocks must run while a reset is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what the neighbours see
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - From 4 cycles after ``rst_n`` falls until 4 cycles after it rises, every stream's ``_tready`` and ``_tvalid`` are low. Then each input is dropped up to its next start beat, and tiles in flight are lost. The registers keep their values, and window accesses get SLVERR while the core is in reset.
+   * - ``cfg_rst_n``
+     - 8 ``cfg_clk`` cycles (16 ``clk`` cycles)
+     - From 4 ``cfg_clk`` cycles after ``cfg_rst_n`` falls until 4 after it rises, every AXI4-Lite ready and valid output is low. A response in flight is lost. The registers return to their reset values, so ENABLE clears and the core finishes its tiles in flight and takes no new ISP tile.
+   * - both
+     - each its own
+     - Both of the above. The weight memory keeps its contents.
+
+A reset alone is allowed. After a core reset alone, the pixel streams realign by their tags, and the pixel tiles that have lost their mask tile are composited with a zero mask and counted in MISMATCH.
+After a configuration reset alone, software must write the settings and set ENABLE again. An AXI4-Lite master that waits for a response lost in the reset must be reset with the block.
+
+The weight memory is not cleared by either reset, so after power-up its contents are undefined.
+The bring-up sequence is:
+
+1. Hold ``rst_n`` and ``cfg_rst_n`` low for at least their minimum lengths with both clocks running, and release them.
+2. Wait until STATUS.WINDOW_OPEN reads 1.
+3. Write the 723 used words of the weight window, each as a low half followed by a high half.
+4. Write BAND, DEPTH, CHANNELS and BLEND.
+5. Set CTRL.ENABLE.
+
+Until ENABLE is set the block composites every pixel tile with a zero mask, so the display receives the virtual content unchanged.
+
+Rates
+-----
+
+The block meets 1,792 x 1,792 pixels an eye, both eyes at 90 Hz, which is 35,280 tiles a second and 41,808 cycles a tile at 1.475 GHz.
+The core needs about 40,250 cycles a tile with 16 channels in every layer.
+The rate holds while the neighbours keep up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - beats a tile
+     - rate needed
+   * - ``isp_``
+     - 576
+     - a tile's beats within the last layer of the tile before, one beat in eight cycles or faster
+   * - ``pass_`` and ``virt_``
+     - 8,192
+     - one beat every 5.1 cycles on average
+   * - ``comp_``
+     - 8,192
+     - taken at the rate of ``pass_`` and ``virt_``
+   * - ``mask_``
+     - 64
+     - taken before three mask tiles are queued
+
+A composited beat leaves a fixed number of cycles, at most 10, after its ``pass_`` and ``virt_`` beats are taken, while ``comp_tready`` stays high.
+Holding ``comp_tready`` low stops the pixel streams, and holding ``mask_tready`` low stops the core once the mask store's three slots are full.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from the routed block.
+Figures that rest on the macros' typical-only timing views (with a 10% derate) are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - GDS
+     - the block's layout with the macros merged
+   * - LEF
+     - the abstract: outline, pins on their edges and layers, obstructions, supply pins on the M8 and M9 mesh
+   * - Liberty, SS and FF
+     - timing models of the ports at SS (0.63 V, 100 C) and FF, from the routed block
+   * - netlist
+     - the routed Verilog netlist with scan chains and clock trees
+   * - SPEF
+     - the parasitics extracted from the routed block
+   * - SDC
+     - the constraints of the ``func`` and ``shift`` modes
