@@ -247,7 +247,7 @@ Registers
      -
      - 2
      - RO
-     - 1
+     - 0
      - CORE_RESET: the core is in reset
    * - 0x000C
      - BAND
