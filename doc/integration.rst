@@ -9,42 +9,40 @@ The ports and registers are specified in the interface document, and the functio
 Pins
 ----
 
+The pins of each edge run in the order below, with buses in ascending bit order.
+The east edge is the integration agreement with the display pipe and must not change.
+
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - ports
-     - pins
      - neighbour
-   * - west
-     - ``isp_``, centred
-     - 48
+     - pins
+     - order
+   * - west, north to south
      - ISP
-   * - east
-     - ``pass_``, ``virt_``, ``comp_``
-     - 244
+     - 48
+     - ``isp_tdata``, ``isp_tvalid``, ``isp_tready``, ``isp_tlast``, ``isp_tuser``
+   * - east, north to south
      - display pipe
-   * - north, west half
-     - ``axil_``, ``cfg_clk``, ``cfg_rst_n``
-     - 116
+     - 244
+     - ``pass_``, ``virt_``, then ``comp_``, each as ``_tdata``, ``_tvalid``, ``_tready``, ``_tlast``, ``_tuser``
+   * - north, west half, west to east
      - configuration interconnect
-   * - north, east half
-     - ``mask_``
+     - 116
+     - ``cfg_clk``, ``cfg_rst_n``, then the ``axil_`` write address, write data, write response, read address and read data channels, each as its payload followed by its valid and ready
+   * - north, east half, west to east
+     - path of next frame's mask
      - 44
-     - mask store of the next frame
-   * - south, centre
-     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``mask_tdata``, ``mask_tvalid``, ``mask_tready``, ``mask_tlast``, ``mask_tuser``
+   * - south, west to east
+     - clock, reset and scan
      - 35
-     - clock and reset, scan
+     - ``scan_in``, ``rst_n``, ``clk``, ``scan_en``, ``scan_out``
 
-The east edge is the integration agreement with the display pipe and must not change.
-From north to south it carries ``pass_``, ``virt_`` and ``comp_``, and each stream's pins run in this order:
-
-1. ``_tdata`` in ascending bit order,
-2. ``_tvalid``, ``_tready`` and ``_tlast``,
-3. ``_tuser`` in ascending bit order.
-
-On the other edges the order within an edge is set by the pin placement and can follow the neighbour's wiring.
+Pins on the west and east edges are on M4 and those on the north and south edges on M5.
+The ``isp_`` pins and the south pins are centred on their edge at a pitch of 0.48 um. The other groups are spread over the parts of their edge that the macros leave free, at a pitch of up to 0.96 um, so the east pins lie between the feature bank in the south-east corner and the register files in the north-east corner.
+The supply pins are on the M9 straps of the power mesh.
 
 Clocks
 ------

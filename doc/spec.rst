@@ -366,7 +366,7 @@ Two of them carry the word from the bank to the columns, because the SRAM access
      - accumulator
 
 A weight word takes the same two stages: it is registered after the weight bank mux at the bank row, then once in each column, and is written into the processing elements' weight registers.
-The 18 weight registers of one column and slot share one ``hoc_clock_gate``, so ``COLUMNS`` x 18 gates hold the weights.
+The weight registers of one column and slot (one byte in each of the 8 processing elements) share one ``hoc_clock_gate``, so ``COLUMNS`` x 18 gates hold the weights.
 The weight for the next tap is selected one cycle ahead into a register of its own in every processing element, so no select lies in the multiply stage.
 
 The multiply and column sum take three LVT stages.
@@ -541,28 +541,34 @@ Outline
 ~~~~~~~
 
 The outline is a rectangle at 1.5:1, wide, with 63% starting utilization, fixed at RTL freeze.
-Utilization is the standard-cell area with scan flops plus the macro area, over the core area.
-The figures below start from the plan's cell estimate, and the first synthesis replaces it.
+Utilization is the standard-cell area, with every flop counted as its scan flop, plus the macro area, over the core area.
+The floorplan script computes the outline from the synthesized netlist.
+The figures below start from the plan's cell estimate, which the first synthesis replaces.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - area (um2)
+     - value
    * - standard cells with scan flops (estimate)
-     - 13,000
+     - 13,000 um2
    * - 11 ``fakeram_256x64`` of 16.72 x 42 um
-     - 7,725
+     - 7,725 um2
    * - 3 ``fakeregfile_64x64`` of 8.36 x 28 um
-     - 702
-   * - total at 63%
-     - 34,011 of core, 226 x 151 um
+     - 702 um2
+   * - core at 63%
+     - 34,011 um2, 226 x 151 um
+   * - die, with a 2.16 um margin on each side for the pins
+     - 230 x 155 um
+
+The core height is rounded up to two rows (0.54 um) and its width to 0.216 um.
 
 Macros
 ~~~~~~
 
 The macros' pins lie on M4 along their west edge in R0.
-Only the orientations R0, MY, MX and R180 are used.
+Only R0 and MY are used, because with the origin on the 0.048 um grid the pins then fall on the M4 tracks, which MX and R180 would miss.
+Every macro has a halo of 1.08 um (four rows), and the macros are found by master and instance name.
 
 .. list-table::
    :header-rows: 1
@@ -573,19 +579,20 @@ Only the orientations R0, MY, MX and R180 are used.
      - orientation
    * - feature banks, ``fakeram_256x64``
      - 8
-     - one row along the south core edge, group A west and group B east, with the bank mux, broadcast root and requantizer between the groups at the south centre
+     - one row along the south core edge, group A from the west corner and group B from the east corner, at a pitch of 24.72 um
      - group A MY and group B R0, pin edges toward the centre
    * - weight banks, ``fakeram_256x64``
      - 3
-     - along the north core edge, above the west half of the array
-     - pin edges toward the array's centre
+     - along the north core edge from a quarter of the core width eastward, above the west half of the array, at a pitch of 24.72 um
+     - MY, pin edges east
    * - mask store and feather line buffer, ``fakeregfile_64x64``
      - 3
-     - north-east, above ``hoc_mask_post``
-     - pin edges toward ``hoc_mask_post``
+     - north-east corner, above ``hoc_mask_post``, at a pitch of 16.36 um
+     - R0, pin edges west toward ``hoc_mask_post``
 
-Every pin edge faces a channel of about 8 um.
+Every pin edge faces a channel of 8 um.
 A channel beside a 42 um macro has 336 um2, enough for about five hold buffers on each of the macro's 75 inputs at under 20% of its area.
+With the estimated core the south row spans 8 x 16.72 um of macros and 6 x 8 um of channels, which leaves about 44 um at the south centre for the bank mux, the broadcast root and the requantizer, facing the pin edges of banks A3 and B0.
 The two macro rows take 84 um of the 151 um core height and leave about 65 um between them for the array.
 
 The array's columns stand as vertical stripes between the two macro rows, in order from west to east.
@@ -594,37 +601,73 @@ The array's columns stand as vertical stripes between the two macro rows, in ord
 Pins
 ~~~~
 
+Pins on the west and east edges are on M4, and on the north and south edges on M5, each on a routing track.
+Groups are spread over the parts of their edge that no macro within 5 um of the edge covers, keeping 2 um off each macro.
+
 .. list-table::
    :header-rows: 1
 
    * - edge
      - ports
      - pins
+     - pitch
    * - west
      - ``isp_``, centred
      - 48
+     - 0.48 um
    * - east
      - ``pass_``, ``virt_``, ``comp_``, from north to south
-     - 245
+     - 244
+     - up to 0.96 um
    * - north
-     - ``axil_`` with ``cfg_clk`` and ``cfg_rst_n`` in the west half, ``mask_`` in the east half
+     - ``cfg_clk``, ``cfg_rst_n`` and ``axil_`` in the west half, ``mask_`` in the east half
      - 116 and 44
+     - up to 0.96 um
    * - south
-     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, centred
+     - ``scan_in``, ``rst_n``, ``clk``, ``scan_en``, ``scan_out``, centred
      - 35
+     - 0.48 um
 
 The east edge follows the display pipe's order, which is the integration agreement.
 From north to south come ``pass_``, ``virt_`` and ``comp_``, and each is ``_tdata`` in ascending bit order followed by ``_tvalid``, ``_tready``, ``_tlast`` and ``_tuser`` in ascending bit order.
+The order on the other edges is given in the integration notes.
 The floorplan check holds every pin to its edge and the east edge to this order.
-Signal routing uses M1 to M7.
+Signal routing stays on M1 to M7.
 
 Power grid
 ~~~~~~~~~~
 
-The grid has M1 and M2 rails along the rows, M5 and M6 straps, and an M8 and M9 mesh that carries the block's supply pins.
-It is sized for a static drop of at most 3% of 0.63 V, 18.9 mV, on each rail.
+The grid is sized for a static drop of at most 3% of 0.63 V, 18.9 mV, on each rail.
 The macros alone draw 37.5 mW (3 mW for each ``fakeram_256x64`` and 1.5 mW for each ``fakeregfile_64x64``), 60 mA at 0.63 V, and 24 mW of it is in the south row of feature banks.
 The standard-cell power is taken from the sustained workload's activity, and the static drop analysis checks the grid with both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - straps, also over the macros' M4 supply pins
+     - 0.12
+     - 5.4
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+   * - M8
+     - mesh, in the gaps between the M6 pairs
+     - 1.6
+     - 21.6
+   * - M9
+     - mesh carrying the supply pins
+     - 1.6
+     - 21.6
 
 Clock tree
 ~~~~~~~~~~
