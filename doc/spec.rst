@@ -499,7 +499,7 @@ Modes
      - 0
      - 677.97 ps
      - 1,355.93 ps
-     - setup at SS with 5% OCV, hold at SS and FF, the port budgets of the interface document
+     - setup at SS with 5% OCV, hold at SS and FF, the port budgets of the integration notes
    * - ``shift``
      - 1
      - 10 ns (100 MHz)
