@@ -388,8 +388,30 @@ Mask and pixel path
 After the tile's last logit the tile joins the queue of mask tiles and leaves on ``mask_``.
 
 For a paired pixel tile, the mask values are computed ahead of the pixel beats: *E* is read from the slot with the ring and edge rules, *u* follows from the bilinear weights, *h* is written into the feather line buffer, and the vertical pass gives *m*, two values a cycle.
-``hoc_blender`` registers the ``pass_`` and ``virt_`` beats at the ports, computes *g*, then *A'* and *C'*, then *t*, then the passthrough product and the clamped sum, and registers the result on ``comp_``.
-Each of the two products takes more than one stage.
+``hoc_blender`` registers the ``pass_`` and ``virt_`` beats at the ports and pairs them in two small input buffers.
+Each of the two products is split into two partial products in one stage and summed with its rounding in the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - logic
+     - registered in
+   * - 1
+     - *g* from the mask value, for both pixels
+     - *g* and the beat
+   * - 2
+     - *A* and *C* times *g*
+     - two partial products for each channel
+   * - 3
+     - sum and rounding to *A'* and *C'*, and *t* from *A'*
+     - *C'* and *t*
+   * - 4
+     - *P* times *t*
+     - two partial products for each colour
+   * - 5
+     - sum, rounding and clamp
+     - ``comp_tdata``, with a skid register behind it
 
 The latency from a taken ``pass_`` and ``virt_`` beat to its ``comp_`` beat is fixed, and is at most 10 cycles while ``comp_tready`` stays high.
 When ``comp_tready`` falls the pipeline holds its beats and ``pass_tready`` and ``virt_tready`` fall, and no beat is lost or repeated.
