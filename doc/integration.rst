@@ -108,7 +108,7 @@ Both clocks must run while a reset is low.
      - each its own
      - Both of the above. The weight memory keeps its contents.
 
-A reset alone is allowed. After a core reset alone, the pixel streams realign by their tags, and the pixel tiles that have lost their mask tile are composited with a zero mask and counted in MISMATCH.
+Either reset may be asserted alone. After a core reset alone, the pixel streams realign by their tags, and the pixel tiles that have lost their mask tile are composited with a zero mask and counted in MISMATCH.
 After a configuration reset alone, software must write the settings and set ENABLE again. An AXI4-Lite master that waits for a response lost in the reset must be reset with the block.
 
 The weight memory is not cleared by either reset, so after power-up its contents are undefined.
@@ -146,10 +146,17 @@ The rate holds while the neighbours keep up:
      - taken at the rate of ``pass_`` and ``virt_``
    * - ``mask_``
      - 64
-     - taken before three mask tiles are queued
+     - 64 beats within each tile period
 
 A composited beat leaves a fixed number of cycles, at most 10, after its ``pass_`` and ``virt_`` beats are taken, while ``comp_tready`` stays high.
 Holding ``comp_tready`` low stops the pixel streams, and holding ``mask_tready`` low stops the core once the mask store's three slots are full.
+
+Power
+-----
+
+The block has one supply (VDD, 0.63 V at SS, and VSS), whose pins are the M9 straps of its mesh at a pitch of 21.6 um.
+Its grid keeps the static drop within 3% on each rail, measured from its own supply pins, with 3 mW for each ``fakeram_256x64`` and 1.5 mW for each ``fakeregfile_64x64``.
+The drop of the top-level grid up to these pins adds to it, and must fit the part of the chip's budget that the top level keeps.
 
 Hand-off views
 --------------
@@ -165,7 +172,7 @@ Figures that rest on the macros' typical-only timing views (with a 10% derate) a
    * - GDS
      - the block's layout with the macros merged
    * - LEF
-     - the abstract: outline, pins on their edges and layers, obstructions, supply pins on the M8 and M9 mesh
+     - the abstract: outline, pins on their edges and layers, obstructions, supply pins on M9
    * - Liberty, SS and FF
      - timing models of the ports at SS (0.63 V, 100 C) and FF, from the routed block
    * - netlist
