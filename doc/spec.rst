@@ -725,3 +725,32 @@ In band *r* the 18 weights stand as eight bit columns, bit *b* of every slot in 
 The accumulator's 32 bits stand at the south end of the stripe.
 The script finds the registers by query, places them on legal sites and marks them fixed, so that neither placement, repair nor the clock tree moves them.
 After routing, every scripted register must still be on its scripted site and in its scripted orientation, and the slice-placement check compares the routed design with the script's list.
+
+Port environment
+----------------
+
+Every input is driven by an LVT buffer of the neighbour and every port carries the route to or from that neighbour's nearest cell.
+The SoC keeps the last buffer or repeater of each route within 50 um of the pin, as it does for the ISP's long route too, and runs it on M4 to M7 at about 0.17 fF/um in the kit's extraction figures.
+That is 8.7 fF of wire plus one buffer pin (0.5 to 0.8 fF), rounded up to 10 fF.
+The clock inputs come from the last buffer of the SoC's clock distribution, taken as drive 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - driving cell
+     - load (fF)
+   * - ``clk``, ``cfg_clk``
+     - ``BUFx8_ASAP7_75t_L``
+     - 10
+   * - every other input
+     - ``BUFx4_ASAP7_75t_L``
+     - 10
+   * - every output
+     -
+     - 10
+
+The budgets of the streams and of the AXI4-Lite port are those of the integration notes, section Port timing, with a minimum of 0 on every port.
+In ``func`` the scan ports carry nothing and get half a ``clk`` period (339 ps) on each side so that their paths stay timed.
+In ``shift`` the tester drives and strobes every port within 3,000 ps, 30% of the 10 ns period.
+``rst_n`` and ``cfg_rst_n`` are asynchronous, have no port budget, and are bounded to one period of their own clock from the pin to the first synchronizer stage, with no hold requirement.

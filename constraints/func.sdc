@@ -1,0 +1,71 @@
+# clocks
+# clk is written as exactly half of cfg_clk, because 677.97 ps would let the edges drift apart by
+# 0.01 ps a cycle and leave paths between the two clocks almost no time.
+create_clock -name clk -period 677.965 [get_ports clk]
+create_clock -name cfg_clk -period 1355.93 [get_ports cfg_clk]
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the SRAM macros have a typical view only, so they take twice the derate
+set macros [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 $macros
+set_timing_derate -late -cell_delay 1.10 $macros
+
+# scan shift is off in functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# port environment
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk cfg_clk}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_load 10 [all_inputs]
+set_load 10 [all_outputs]
+
+# port budgets
+source /opt/signoff/sdc.tcl
+
+proc budget {reference pattern outside} {
+    set inputs [get_ports $pattern -filter "direction == input"]
+    set outputs [get_ports $pattern -filter "direction == output"]
+    if {[llength $inputs]} {
+        set_input_delay {*}$reference -max $outside $inputs
+        set_input_delay {*}$reference -min 0 $inputs
+    }
+    if {[llength $outputs]} {
+        set_output_delay {*}$reference -max $outside $outputs
+        set_output_delay {*}$reference -min 0 $outputs
+    }
+}
+
+set core [at_mean_arrival clk]
+budget $core isp_* 373
+budget $core pass_* 271
+budget $core virt_* 271
+budget $core comp_* 271
+budget $core mask_* 339
+
+set config [at_mean_arrival cfg_clk]
+budget $config axil_* 610
+
+# scan ports carry nothing in this mode and get half a period
+budget $core scan_in* 339
+budget $core scan_out* 339
+
+# resets
+# rst_n is asynchronous and reaches only its two-stage synchronizer. Its route is bounded to one
+# clk period, so the reset takes effect within a cycle of the latency that the interface gives.
+set_max_delay -ignore_clock_latency 677.965 -from [get_ports rst_n]
+# the synchronizer resolves any arrival of rst_n, so its first stage has no hold requirement
+set_false_path -hold -from [get_ports rst_n]
+# cfg_rst_n is asynchronous and reaches only its synchronizer, bounded to one cfg_clk period
+set_max_delay -ignore_clock_latency 1355.93 -from [get_ports cfg_rst_n]
+# the synchronizer resolves any arrival of cfg_rst_n, so its first stage has no hold requirement
+set_false_path -hold -from [get_ports cfg_rst_n]
