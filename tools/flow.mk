@@ -1,0 +1,63 @@
+# Layout flow: OpenROAD-flow-scripts with laypnr as its OpenROAD, from the netlist of tools/synth.mk.
+# The netlist and SDC are copied in as the flow's 1_2_yosys.v and .sdc, and the step that would make them anew is
+# marked old (-o), so the flow never synthesizes. Every input is copied into build/hoc/flow/inputs only when its
+# content changes, so a stage is redone only for a real change.
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD := build/hoc/flow
+FLOW_INPUTS := $(FLOW_BUILD)/inputs
+FLOW_RESULTS := $(FLOW_BUILD)/results
+FLOW_NETLIST := build/hoc/synth/hoc.v
+FLOW_SDC := constraints/func.sdc
+FLOW_SOURCES := flow/config.mk $(wildcard flow/*.tcl)
+FLOW_THREADS := 8
+FLOW_PNR := /usr/local/bin/laypnr
+FLOW_OPENROAD := $(shell command -v openroad)
+
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/tools/flow_stages.mak \
+	DESIGN_CONFIG=$(abspath $(FLOW_INPUTS)/flow/config.mk) \
+	DESIGN_HOME=$(abspath $(FLOW_INPUTS)) \
+	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
+	WORK_HOME=$(abspath $(FLOW_BUILD)) \
+	RESULTS_DIR=$(abspath $(FLOW_RESULTS)) \
+	LOG_DIR=$(abspath $(FLOW_BUILD)/logs) \
+	REPORTS_DIR=$(abspath $(FLOW_BUILD)/reports) \
+	OBJECTS_DIR=$(abspath $(FLOW_BUILD)/objects) \
+	OPENROAD_EXE=$(FLOW_PNR) \
+	NUM_CORES=$(FLOW_THREADS) \
+	SCAN_CHAIN_REPORT=$(abspath $(FLOW_BUILD)/reports/scan_chains.txt) \
+	-o $(abspath $(FLOW_RESULTS))/1_1_yosys_canonicalize.rtlil
+
+FLOW_COPIES := $(addprefix $(FLOW_INPUTS)/,$(FLOW_SOURCES) $(FLOW_SDC)) \
+	$(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+
+.PHONY: floorplan place flow-picture
+floorplan: $(FLOW_COPIES)
+	$(FLOW_MAKE) floorplan
+
+place: $(FLOW_COPIES)
+	$(FLOW_MAKE) place
+
+flow-picture: $(FLOW_BUILD)/place.png
+
+# copies that keep their time stamp while the content stays
+$(FLOW_INPUTS)/%: %
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+# laypnr writes the DEF, and openroad draws it
+$(FLOW_BUILD)/place.def: $(FLOW_RESULTS)/3_place.odb
+	ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $@) $(FLOW_PNR) -exit -no_init -threads $(FLOW_THREADS) \
+		$(FLOW_HOME)/scripts/write_def.tcl
+
+$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.def flow/picture.tcl $(FLOW_INPUTS)/flow/config.mk
+	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) OPENROAD_EXE=$(FLOW_OPENROAD) \
+		RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=picture \
+		PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) run
