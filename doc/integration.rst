@@ -161,7 +161,7 @@ The drop of the top-level grid up to these pins adds to it, and must fit the par
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed block.
+The block is handed to chip integration as the views below, each built from the routed block.
 Figures that rest on the macros' typical-only timing views (with a 10% derate) are estimates.
 
 .. list-table::
