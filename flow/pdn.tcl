@@ -10,9 +10,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# The M8 straps lie in the gaps between the M6 pairs, VSS two gaps above VDD, so the M5 to M8 via stacks land
-# their M6 pads on free metal.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.749
+# Each gap between the M6 pairs holds one M8 strap of each net, so the M5 to M8 via stacks land their M6
+# pads on free metal and no M5 strap carries current further than 2.7 um.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.041
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -21,6 +21,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# macros: M4 supply pins under the M5 straps
-define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY MX R180} -halo {1.08 1.08 1.08 1.08} -default
+# macros: denser M5 straps over their M4 supply pins
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY MX R180} -halo {0.54 0.54 0.54 0.54} -default
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.2
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}
