@@ -4,5 +4,5 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -resolution 0.15 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(PICTURE_PNG)
