@@ -1077,16 +1077,25 @@ module hoc_mask_post (
         window_b[v][k] <= rows[window_ring + 2'(v)][column_a[k]];
   end
 
-  // stage b: differences along the row
-  logic [7:0]        base_c [2][2];
-  logic signed [8:0] slope_c [2][2];
+  // stage b: differences along the row, and the pair of columns and weight for each pixel
+  logic [7:0]        base_c [2][6];
+  logic signed [8:0] slope_c [2][6];
+  logic [3:0]        fx_c [6];
 
   always_ff @(posedge clk) begin
-    for (int v = 0; v < 2; v++)
-      for (int k = 0; k < 2; k++) begin
-        base_c[v][k] <= window_b[v][k];
-        slope_c[v][k] <= $signed({1'b0, window_b[v][k + 1]}) - $signed({1'b0, window_b[v][k]});
+    for (int d = 0; d < 6; d++) begin
+      logic signed [7:0] first;
+      logic signed [7:0] position;
+      logic              right;
+      first = $signed({4'b0000, operation_b.beat[1:0], 2'b00}) - 8'sd11;
+      position = first + 8'sd2 * 8'(d);
+      right = (position >>> 4) != (first >>> 4);
+      fx_c[d] <= position[3:0];
+      for (int v = 0; v < 2; v++) begin
+        base_c[v][d] <= window_b[v][{1'b0, right}];
+        slope_c[v][d] <= $signed({1'b0, window_b[v][{right, !right}]}) - $signed({1'b0, window_b[v][{1'b0, right}]});
       end
+    end
   end
 
   // stage c: horizontal interpolation at pixels 2b - 2 to 2b + 3
@@ -1094,16 +1103,9 @@ module hoc_mask_post (
   logic [11:0] across_d [2][6];
 
   always_comb begin
-    for (int d = 0; d < 6; d++) begin
-      logic signed [7:0] first;
-      logic signed [7:0] position;
-      logic              right;
-      first = $signed({4'b0000, operation_c.beat[1:0], 2'b00}) - 8'sd11;
-      position = first + 8'sd2 * 8'(d);
-      right = (position >>> 4) != (first >>> 4);
+    for (int d = 0; d < 6; d++)
       for (int v = 0; v < 2; v++)
-        across[v][d] = 12'($signed({2'b00, base_c[v][right], 4'b0000}) + $signed({10'd0, position[3:0]}) * 14'(slope_c[v][right]));
-    end
+        across[v][d] = 12'($signed({2'b00, base_c[v][d], 4'b0000}) + $signed({10'd0, fx_c[d]}) * 14'(slope_c[v][d]));
   end
 
   always_ff @(posedge clk)
