@@ -36,12 +36,18 @@ module hoc_column #(
   // window and weight copies
   logic [63:0] window;
   logic [63:0] weight_copy;
-  logic [4:0]  next_slot;
+  logic [SLOTS-1:0] next_slot;
 
   always_ff @(posedge clk) begin
     window <= activation;
     weight_copy <= weight_word;
-    next_slot <= tap_slot;
+  end
+
+  // one-hot tap slot, a cycle ahead of the window
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      next_slot[s] <= tap_slot == 5'(s);
+    end
   end
 
   // load decode
@@ -157,19 +163,26 @@ module hoc_column #(
   end
 
   // column sum
+  // The first-tap flag is held once for each byte of the accumulator, so its select
+  // reaches the adder without a buffer tree.
   logic [WIDTH-1:0] column_sum;
-  logic             first;
+  logic [3:0]       first;
 
   always_ff @(posedge clk) begin
     column_sum <= column_sum_vector + column_carry_vector;
-    first <= tap_first;
+    first <= {4{tap_first}};
   end
 
   // accumulator
   logic [31:0] acc;
+  logic [31:0] acc_start;
+
+  for (genvar b = 0; b < 4; b++) begin : start_byte
+    assign acc_start[8*b +: 8] = first[b] ? bias[8*b +: 8] : acc[8*b +: 8];
+  end
 
   always_ff @(posedge clk) begin
-    acc <= (first ? bias : acc) + {{(32 - WIDTH){column_sum[WIDTH-1]}}, column_sum};
+    acc <= acc_start + {{(32 - WIDTH){column_sum[WIDTH-1]}}, column_sum};
   end
 
   // result chain toward column 0

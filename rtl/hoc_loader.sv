@@ -75,6 +75,7 @@ module hoc_loader (
   logic [31:0] in_data;
   logic [12:0] in_user;
   logic        in_taken;
+  logic        ready_copy;
 
   assign unused_last = isp_tlast;
 
@@ -89,7 +90,7 @@ module hoc_loader (
       in_ready <= 1'b0;
     end else begin
       in_valid <= isp_tvalid;
-      in_ready <= isp_tready;
+      in_ready <= ready_copy;
     end
   end
 
@@ -97,7 +98,8 @@ module hoc_loader (
 
   // beat buffer
   // The ready flop sees the buffer two beats late, so it counts both beats that may
-  // still arrive before it can drop.
+  // still arrive before it can drop, and leaves out this cycle's pop to stay short.
+  // Its copy serves the logic here, so the port flop drives the pin alone.
   logic [1:0]  buffer_write_pointer;
   logic [1:0]  buffer_read_pointer;
   logic [2:0]  buffer_count;
@@ -139,6 +141,7 @@ module hoc_loader (
       buffer_read_pointer <= '0;
       buffer_count <= '0;
       isp_tready <= 1'b0;
+      ready_copy <= 1'b0;
     end else begin
       if (in_taken) begin
         buffer_write_pointer <= buffer_write_pointer + 2'd1;
@@ -147,7 +150,8 @@ module hoc_loader (
         buffer_read_pointer <= buffer_read_pointer + 2'd1;
       end
       buffer_count <= buffer_count_next;
-      isp_tready <= buffer_count_next + 3'(isp_tready) <= 3'(DEPTH - 1);
+      isp_tready <= buffer_count + 3'(in_taken) + 3'(ready_copy) <= 3'(DEPTH - 1);
+      ready_copy <= buffer_count + 3'(in_taken) + 3'(ready_copy) <= 3'(DEPTH - 1);
     end
   end
 

@@ -1,11 +1,11 @@
 module hoc_pe (
-  input  logic                           clk,
-  input  logic [hoc_pkg::TAPS*hoc_pkg::INPUT_PASSES-1:0] slot_clock,
-  input  logic [7:0]                     weight_byte,
-  input  logic [4:0]                     next_slot,
-  input  logic [7:0]                     activation,
-  output logic [18:0]                    sum_vector,
-  output logic [18:0]                    carry_vector
+  input  logic        clk,
+  input  logic [17:0] slot_clock,
+  input  logic [7:0]  weight_byte,
+  input  logic [17:0] next_slot,
+  input  logic [7:0]  activation,
+  output logic [18:0] sum_vector,
+  output logic [18:0] carry_vector
 );
 
   localparam int SLOTS = hoc_pkg::TAPS * hoc_pkg::INPUT_PASSES;
@@ -19,7 +19,7 @@ module hoc_pe (
     return ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
-  // weight slots, one gated clock each
+  // weight slots on the column's gated clocks
   logic [7:0] weights [SLOTS];
 
   for (genvar s = 0; s < SLOTS; s++) begin : slot
@@ -33,10 +33,18 @@ module hoc_pe (
   end
 
   // tap weight, selected a cycle ahead
+  logic [7:0] weight_selected;
   logic [7:0] weight_current;
 
+  always_comb begin
+    weight_selected = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      weight_selected = weight_selected | (weights[s] & {8{next_slot[s]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
-    weight_current <= weights[next_slot];
+    weight_current <= weight_selected;
   end
 
   // baugh-wooley partial products

@@ -176,8 +176,8 @@ module hoc_requant
   };
 
   // operand capture
-  logic [6:0]      stage_valid;
-  logic [META-1:0] stage_meta [7];
+  logic [7:0]      stage_valid;
+  logic [META-1:0] stage_meta [8];
   logic [4:0]      stage_shift [5];
   logic [31:0]     operand_acc;
   logic [15:0]     operand_scale;
@@ -186,14 +186,14 @@ module hoc_requant
     if (reset) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[5:0], element_valid};
+      stage_valid <= {stage_valid[6:0], element_valid};
     end
   end
 
   always_ff @(posedge clk) begin
     stage_meta[0] <= element_meta;
     stage_shift[0] <= result_shift;
-    for (int k = 1; k < 7; k++) begin
+    for (int k = 1; k < 8; k++) begin
       stage_meta[k] <= stage_meta[k-1];
     end
     for (int k = 1; k < 5; k++) begin
@@ -216,10 +216,9 @@ module hoc_requant
 
   assign rows17[16] = (WIDTH'(1) << 47) | (WIDTH'(1) << 31) | rounding;
 
-  // reduction, 17 rows to 6
+  // reduction, 17 rows to 8
   logic [WIDTH-1:0] rows12 [12];
   logic [WIDTH-1:0] rows8 [8];
-  logic [WIDTH-1:0] rows6 [6];
 
   for (genvar g = 0; g < 5; g++) begin : level1
     assign rows12[2*g] = sum3(rows17[3*g], rows17[3*g+1], rows17[3*g+2]);
@@ -233,27 +232,28 @@ module hoc_requant
     assign rows8[2*g+1] = carry3(rows12[3*g], rows12[3*g+1], rows12[3*g+2]);
   end
 
-  for (genvar g = 0; g < 2; g++) begin : level3
-    assign rows6[2*g] = sum3(rows8[3*g], rows8[3*g+1], rows8[3*g+2]);
-    assign rows6[2*g+1] = carry3(rows8[3*g], rows8[3*g+1], rows8[3*g+2]);
-  end
-  assign rows6[4] = rows8[6];
-  assign rows6[5] = rows8[7];
-
-  logic [WIDTH-1:0] partial [6];
+  logic [WIDTH-1:0] partial [8];
 
   always_ff @(posedge clk) begin
-    partial <= rows6;
+    partial <= rows8;
   end
 
-  // reduction, 6 rows to 2
+  // reduction, 8 rows to 2
+  logic [WIDTH-1:0] rows6 [6];
   logic [WIDTH-1:0] rows4 [4];
   logic [WIDTH-1:0] rows3 [3];
   logic [WIDTH-1:0] rows2 [2];
 
+  for (genvar g = 0; g < 2; g++) begin : level3
+    assign rows6[2*g] = sum3(partial[3*g], partial[3*g+1], partial[3*g+2]);
+    assign rows6[2*g+1] = carry3(partial[3*g], partial[3*g+1], partial[3*g+2]);
+  end
+  assign rows6[4] = partial[6];
+  assign rows6[5] = partial[7];
+
   for (genvar g = 0; g < 2; g++) begin : level4
-    assign rows4[2*g] = sum3(partial[3*g], partial[3*g+1], partial[3*g+2]);
-    assign rows4[2*g+1] = carry3(partial[3*g], partial[3*g+1], partial[3*g+2]);
+    assign rows4[2*g] = sum3(rows6[3*g], rows6[3*g+1], rows6[3*g+2]);
+    assign rows4[2*g+1] = carry3(rows6[3*g], rows6[3*g+1], rows6[3*g+2]);
   end
 
   assign rows3[0] = sum3(rows4[0], rows4[1], rows4[2]);
@@ -288,11 +288,25 @@ module hoc_requant
     rounded <= {high_sum + high_carry + 24'(low_carry), low_half};
   end
 
-  // rounding shift
+  // rounding shift, by eights and then by ones
+  // Each third of the word has its own copy of the shift count, to keep its fan-out low.
+  logic [1:0]       coarse_count [3];
+  logic [2:0]       fine_count [3];
+  logic [WIDTH-1:0] coarse;
   logic [WIDTH-1:0] shifted;
 
   always_ff @(posedge clk) begin
-    shifted <= WIDTH'($signed(rounded) >>> stage_shift[4]);
+    for (int k = 0; k < 3; k++) begin
+      coarse_count[k] <= stage_shift[3][4:3];
+      fine_count[k] <= stage_shift[4][2:0];
+    end
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : shift_slice
+    always_ff @(posedge clk) begin
+      coarse[16*k +: 16] <= 16'(WIDTH'($signed(rounded) >>> {coarse_count[k], 3'd0}) >> (16 * k));
+      shifted[16*k +: 16] <= 16'(WIDTH'($signed(coarse) >>> fine_count[k]) >> (16 * k));
+    end
   end
 
   // saturation, relu and zeroing
@@ -314,14 +328,14 @@ module hoc_requant
   assign saturated = fits ? shifted[7:0] : (shifted[47] ? 8'h80 : 8'h7f);
 
   always_ff @(posedge clk) begin
-    if (stage_meta[5][ZERO_BIT] || (!stage_meta[5][LAST_LAYER_BIT] && saturated[7])) begin
+    if (stage_meta[6][ZERO_BIT] || (!stage_meta[6][LAST_LAYER_BIT] && saturated[7])) begin
       value <= '0;
     end else begin
       value <= saturated;
     end
   end
 
-  assign result_last_layer = stage_meta[6][LAST_LAYER_BIT];
+  assign result_last_layer = stage_meta[7][LAST_LAYER_BIT];
   assign {
     result_flush,
     result_keep,
@@ -332,7 +346,7 @@ module hoc_requant
     result_y,
     result_slot,
     result_tile_end
-  } = stage_meta[6][ZERO_BIT-1:0];
+  } = stage_meta[7][ZERO_BIT-1:0];
 
   // sigmoid lookup
   logic [5:0] table_entry;
@@ -365,7 +379,7 @@ module hoc_requant
     if (reset) begin
       lookup_valid <= '0;
     end else begin
-      lookup_valid <= {lookup_valid[1:0], stage_valid[6] && result_last_layer};
+      lookup_valid <= {lookup_valid[1:0], stage_valid[7] && result_last_layer};
     end
   end
 
@@ -408,7 +422,7 @@ module hoc_requant
   logic [63:0] assembled_data;
   logic [7:0]  assembled_mask;
 
-  assign assemble = stage_valid[6] && !result_last_layer;
+  assign assemble = stage_valid[7] && !result_last_layer;
 
   always_comb begin
     assembled_data = assembly_data;

@@ -58,6 +58,7 @@ module hoc_sequencer
 
   typedef enum logic [2:0] {
     IDLE,
+    SETUP,
     LOAD,
     DRAIN,
     COMPUTE,
@@ -68,11 +69,11 @@ module hoc_sequencer
   state_t state_next;
 
   // weight word of channel co's first tap
-  function automatic logic [9:0] weight_start(logic [1:0] layer, logic [4:0] co);
-    case (layer)
-      2'd0: return {3'd0, co[4:1], 3'd0} + 10'(co[4:1]);
-      2'd1: return 10'd72 + {1'b0, co, 4'd0} + {4'd0, co, 1'b0};
-      2'd2: return 10'd360 + {1'b0, co, 4'd0} + {4'd0, co, 1'b0};
+  function automatic logic [9:0] weight_start(logic [1:0] layer_index, logic [4:0] channel);
+    case (layer_index)
+      2'd0: return {3'd0, channel[4:1], 3'd0} + 10'(channel[4:1]);
+      2'd1: return 10'd72 + {1'b0, channel, 4'd0} + {4'd0, channel, 1'b0};
+      2'd2: return 10'd360 + {1'b0, channel, 4'd0} + {4'd0, channel, 1'b0};
       default: return 10'd648;
     endcase
   endfunction
@@ -151,18 +152,18 @@ module hoc_sequencer
     end
   end
 
-  // layer geometry
-  logic [4:0] width_out;
+  // layer geometry, registered behind the layer
+  logic [4:0] width_last;
   logic [4:0] slot_last;
   logic [4:0] row_step;
-  logic [4:0] load_items;
-  logic [3:0] load_columns;
+  logic [3:0] column_last;
 
-  assign width_out = 5'd22 - {2'd0, layer, 1'b0};
-  assign slot_last = layer == 2'd0 ? 5'd8 : 5'd17;
-  assign row_step = width_out;
-  assign load_items = layer == 2'd0 ? 5'd9 : 5'd18;
-  assign load_columns = layer == 2'd3 ? 4'd1 : 4'(COLUMNS);
+  always_ff @(posedge clk) begin
+    width_last <= 5'd21 - {2'd0, layer, 1'b0};
+    slot_last <= layer == 2'd0 ? 5'd8 : 5'd17;
+    row_step <= 5'd22 - {2'd0, layer, 1'b0};
+    column_last <= layer == 2'd3 ? 4'd0 : 4'(COLUMNS - 1);
+  end
 
   // load counters
   logic       load_params;
@@ -173,7 +174,7 @@ module hoc_sequencer
   logic       load_end;
   logic       column_end;
 
-  assign column_end = load_column_count == load_columns - 4'd1;
+  assign column_end = load_column_count == column_last;
   assign load_end = state == LOAD && load_params && column_end;
 
   // compute counters
@@ -189,8 +190,8 @@ module hoc_sequencer
   logic       row_end;
 
   assign pixel_end = tap == slot_last;
-  assign row_end = x == width_out - 5'd1;
-  assign pass_end = state == COMPUTE && pixel_end && row_end && y == width_out - 5'd1;
+  assign row_end = x == width_last;
+  assign pass_end = state == COMPUTE && pixel_end && row_end && y == width_last;
   assign tile_end = layer == 2'd3;
 
   always_comb begin
@@ -198,8 +199,11 @@ module hoc_sequencer
     case (state)
       IDLE: begin
         if (take_tile) begin
-          state_next = LOAD;
+          state_next = SETUP;
         end
+      end
+      SETUP: begin
+        state_next = LOAD;
       end
       LOAD: begin
         if (load_end) begin
@@ -213,7 +217,7 @@ module hoc_sequencer
       end
       COMPUTE: begin
         if (pass_end) begin
-          state_next = tile_end ? FINISH : LOAD;
+          state_next = tile_end ? FINISH : SETUP;
         end
       end
       default: begin
@@ -239,22 +243,23 @@ module hoc_sequencer
   end
 
   // load sequence: every column's weights, then every column's parameters
+  // Layer 1 holds two channels a word, so an even channel is followed by the same nine words.
   always_ff @(posedge clk) begin
     if (state != LOAD) begin
       load_params <= 1'b0;
       load_column_count <= '0;
       load_item <= '0;
-      load_channel <= base_next;
-      load_address <= weight_start(layer_next, base_next);
+      load_channel <= base;
+      load_address <= weight_start(layer, base);
     end else if (!load_params) begin
-      if (load_item != load_items - 5'd1) begin
+      if (load_item != slot_last) begin
         load_item <= load_item + 5'd1;
         load_address <= load_address + 10'd1;
       end else if (!column_end) begin
         load_item <= '0;
         load_column_count <= load_column_count + 4'd1;
         load_channel <= load_channel + 5'd1;
-        load_address <= weight_start(layer, load_channel + 5'd1);
+        load_address <= layer == 2'd0 && !load_channel[0] ? load_address - 10'd8 : load_address + 10'd1;
       end else begin
         load_item <= '0;
         load_params <= 1'b1;
@@ -348,7 +353,12 @@ module hoc_sequencer
     tap_slot <= tap;
     pixel_layer <= layer;
     pixel_base <= base;
-    pixel_channels <= layer == 2'd3 ? 5'd1 : channels[layer];
+    case (layer)
+      2'd0: pixel_channels <= channels[0];
+      2'd1: pixel_channels <= channels[1];
+      2'd2: pixel_channels <= channels[2];
+      default: pixel_channels <= 5'd1;
+    endcase
     pixel_address <= out_index;
     pixel_outside <= outside;
     pixel_x <= x[3:0];
