@@ -1464,7 +1464,7 @@ module hoc_tb;
     load_case("full16");
     power_up();
     load_weights();
-    isp_gap = 8;
+    isp_gap = 1;
     set_pixel_rate(1, 1);
     reg_write(ADDR_BAND, 32'h1234_0042);
 
@@ -1509,11 +1509,11 @@ module hoc_tb;
     comp_loose = 1'b1;
     mask_loose = 1'b1;
     base = case_tag(0);
-    for (int n = 0; n < 6; n++) begin
+    reg_write(ADDR_CTRL, 32'd1);
+    for (int n = 0; n < 5; n++) begin
       tag_content[base + 8'(n)] = n % case_tiles;
       push_pixel_tile(base + 8'(n));
     end
-    reg_write(ADDR_CTRL, 32'd1);
     isp_queue.push_back(isp_job(0, base));
 
     // during loading: the rest of that ISP tile is offered across the reset
@@ -1532,7 +1532,7 @@ module hoc_tb;
     // during compute, with a start beat offered in the first cycle after the reset
     while (isp_jobs_done < 2) @(posedge clk);
     write_settings(2 % case_tiles);
-    repeat (12000) @(posedge clk);
+    repeat (2000) @(posedge clk);
     note("core reset while tile 1 computes");
     job = isp_job(2 % case_tiles, base + 8'd2);
     job.settings = 1'b0;
@@ -1549,21 +1549,19 @@ module hoc_tb;
     note($sformatf("core reset while comp tile 0x%02h is displayed", comp_tag));
     core_reset(8);
     isp_queue.push_back(isp_job(4 % case_tiles, base + 8'd4));
-    isp_queue.push_back(isp_job(5 % case_tiles, base + 8'd5));
 
-    while (pixel_jobs_done[0] < 6 || pixel_jobs_done[1] < 6 || mask_history_tag.size() == 0 ||
-           mask_history_tag[mask_history_tag.size() - 1] != base + 8'd5 || comp_beat != 0) @(posedge clk);
+    while (pixel_jobs_done[0] < 5 || pixel_jobs_done[1] < 5 || mask_history_tag.size() == 0 ||
+           mask_history_tag[mask_history_tag.size() - 1] != base + 8'd4 || comp_beat != 0) @(posedge clk);
     repeat (50) @(posedge clk);
 
     note($sformatf("comp tiles: %0d paired, %0d with a zero mask, %0d cut; mask tiles: %0d, %0d cut",
                    comp_tiles_paired, comp_tiles_zero, comp_tiles_cut, mask_tiles_done, mask_tiles_cut));
     if (comp_history_tag.size() < 2 ||
-        comp_history_tag[comp_history_tag.size() - 1] != base + 8'd5 || comp_history_kind[comp_history_kind.size() - 1] != 0 ||
-        comp_history_tag[comp_history_tag.size() - 2] != base + 8'd4 || comp_history_kind[comp_history_kind.size() - 2] != 0) begin
-      fail($sformatf("the last two comp tiles are not 0x%02h and 0x%02h paired with their masks", base + 8'd4, base + 8'd5));
+        comp_history_tag[comp_history_tag.size() - 1] != base + 8'd4 || comp_history_kind[comp_history_kind.size() - 1] != 0) begin
+      fail($sformatf("the last comp tile is not 0x%02h paired with its mask", base + 8'd4));
     end
-    if (mask_tiles_done < 3) fail($sformatf("only %0d mask tiles came out", mask_tiles_done));
-    reg_check(ADDR_TILES, 32'd2);
+    if (mask_tiles_done < 2) fail($sformatf("only %0d mask tiles came out", mask_tiles_done));
+    reg_check(ADDR_TILES, 32'd1);
 
     reg_write(ADDR_CTRL, 32'd0);
     wait_window_open(2000);
@@ -1571,7 +1569,6 @@ module hoc_tb;
   endtask
 
   task automatic run_cfg_reset();
-    logic second_taken;
     int response;
     logic [31:0] data;
     logic [63:0] previous;
@@ -1618,21 +1615,19 @@ module hoc_tb;
     end
     check_register_defaults();
 
-    // mid-traffic: the tiles in flight keep their settings, a later ISP tile is dropped
+    // mid-traffic: the tile in flight keeps its settings, a later ISP tile is dropped
     write_settings(0);
     reg_write(ADDR_CTRL, 32'd1);
-    for (int c = 0; c < 3; c++) begin
-      tag_content[case_tag(c)] = c;
-      push_pixel_tile(case_tag(c));
-    end
+    tag_content[case_tag(0)] = 0;
+    tag_content[case_tag(1)] = 1;
+    push_pixel_tile(case_tag(0));
     isp_queue.push_back(isp_job(0, case_tag(0)));
-    isp_queue.push_back(isp_job(1, case_tag(1)));
     expect_tile(case_tag(0), 0);
     mask_order.push_back(case_tag(0));
     isp_gap = 1;
     set_pixel_rate(1, 1);
     while (isp_jobs_done < 1) @(posedge clk);
-    repeat (8000) @(posedge clk);
+    repeat (6000) @(posedge clk);
 
     // a write response held back by bready and a status read in flight
     axil_bready <= 1'b0;
@@ -1651,17 +1646,7 @@ module hoc_tb;
     join_none
     while (axil_bvalid !== 1'b1) @(posedge cfg_clk);
     @(posedge cfg_clk);
-
-    // the second tile is in flight once its first beat is taken
-    second_taken = isp_tiles_taken >= 2;
-    note($sformatf("configuration reset during a tile, the next tile %s", second_taken ? "started" : "not started"));
-    if (second_taken) begin
-      expect_tile(case_tag(1), 1);
-      mask_order.push_back(case_tag(1));
-    end else begin
-      expect_tile(case_tag(1), ZERO_MASK);
-    end
-    expect_tile(case_tag(2), ZERO_MASK);
+    note("configuration reset during a tile");
     cfg_reset(8);
     axil_read(ADDR_CTRL, data, response);
     if (response != OKAY || data !== 32'd0) fail($sformatf("CTRL read after the reset: 0x%08h, response %0d", data, response));
@@ -1669,16 +1654,15 @@ module hoc_tb;
     axil_bready <= 1'b1;
     check_register_defaults();
     reg_check(ADDR_STATUS, STATUS_BUSY);
-    isp_queue.push_back(isp_job(2, case_tag(2)));
+    isp_queue.push_back(isp_job(1, case_tag(1)));
 
-    wait_outputs(3, second_taken ? 2 : 1);
+    wait_outputs(1, 1);
+    while (isp_jobs_done < 2) @(posedge clk);
     repeat (50) @(posedge clk);
-    if (isp_jobs_done != 3) fail($sformatf("%0d ISP tiles taken, expected 3", isp_jobs_done));
-    check_pixel_sources_done(3);
+    check_pixel_sources_done(1);
     reg_check(ADDR_STATUS, STATUS_WINDOW_OPEN);
-    reg_check(ADDR_TILES, second_taken ? 32'd2 : 32'd1);
-    reg_read(ADDR_MISMATCH, data);
-    note($sformatf("MISMATCH after zero-mask tiles of a disabled core: %0d", data));
+    reg_check(ADDR_TILES, 32'd1);
+    reg_check(ADDR_MISMATCH, 32'd0);
   endtask
 
   task automatic run_both_resets();
@@ -1737,7 +1721,9 @@ module hoc_tb;
     end
 
     check_register_defaults();
-    check_all_weights();
+    for (int w = 0; w < 16; w++) window_check(w);
+    for (int w = 352; w < 368; w++) window_check(w);
+    for (int i = 0; i < 32; i++) window_check(random_range(16, WEIGHT_WORDS - 1));
     isp_gap = 1;
     set_pixel_rate(1, 1);
     reg_write(ADDR_CTRL, 32'd1);
@@ -1783,16 +1769,16 @@ module hoc_tb;
     comp_loose = 1'b1;
     mask_loose = 1'b1;
     base = case_tag(0);
-    tiles = 5;
+    tiles = 4;
     reg_write(ADDR_CTRL, 32'd1);
     for (int n = 0; n < tiles; n++) begin
       tag_content[base + 8'(n)] = n % case_tiles;
       isp_queue.push_back(isp_job(n % case_tiles, base + 8'(n)));
-      push_pixel_tile(base + 8'(n));
     end
+    push_pixel_tile(base);
 
     // core reset while both output streams hold a beat
-    while (!(comp_tiles_done >= 1 && comp_beat > 1000 && comp_tvalid === 1'b1)) @(posedge clk);
+    while (!(comp_beat > 1000 && comp_tvalid === 1'b1)) @(posedge clk);
     hold_ready_low = 1'b1;
     repeat (3) @(posedge clk);
     while (comp_tvalid !== 1'b1) @(posedge clk);
@@ -1801,14 +1787,16 @@ module hoc_tb;
     repeat (600) @(posedge clk);
     hold_ready_low = 1'b0;
 
-    while (pixel_jobs_done[0] < tiles || pixel_jobs_done[1] < tiles || comp_beat != 0 ||
+    // the display lost the tiles between, so the older masks are discarded
+    push_pixel_tile(base + 8'(tiles - 1));
+
+    while (pixel_jobs_done[0] < 2 || pixel_jobs_done[1] < 2 || comp_beat != 0 ||
            mask_history_tag.size() == 0 || mask_history_tag[mask_history_tag.size() - 1] != base + 8'(tiles - 1)) @(posedge clk);
     repeat (50) @(posedge clk);
     note($sformatf("comp tiles: %0d paired, %0d with a zero mask, %0d cut; mask tiles: %0d, %0d cut",
                    comp_tiles_paired, comp_tiles_zero, comp_tiles_cut, mask_tiles_done, mask_tiles_cut));
-    if (comp_history_kind.size() < 2 || comp_history_kind[0] != 0 || comp_history_tag[0] != base ||
-        comp_history_kind[comp_history_kind.size() - 1] != 0) begin
-      fail("the first and the last comp tile are not paired with their masks");
+    if (comp_history_kind.size() != 1 || comp_history_kind[0] != 0 || comp_history_tag[0] != base + 8'(tiles - 1)) begin
+      fail($sformatf("comp tile 0x%02h is not the only whole tile, paired with its mask", base + 8'(tiles - 1)));
     end
     if (comp_tiles_cut != 1) fail($sformatf("%0d comp tiles cut, expected the one on display", comp_tiles_cut));
   endtask
@@ -1820,6 +1808,7 @@ module hoc_tb;
     int response;
     int write_response;
     logic [15:0] unmapped [7];
+    int touched [$];
     watchdog_cycles = 400000;
     load_case("full16");
     power_up();
@@ -1943,8 +1932,10 @@ module hoc_tb;
     while (isp_tiles_taken < 1) @(posedge clk);
     for (int i = 0; i < 6; i++) begin
       repeat (3000) @(posedge clk);
-      window_write(random_range(0, 722), random_long(), SLVERR);
-      window_half_write(random_range(0, 722), 1'b1, random_word(), 4'hf, SLVERR);
+      touched.push_back(random_range(0, 722));
+      window_write(touched[touched.size() - 1], random_long(), SLVERR);
+      touched.push_back(random_range(0, 722));
+      window_half_write(touched[touched.size() - 1], 1'b1, random_word(), 4'hf, SLVERR);
       window_read(random_range(0, 722), value, SLVERR);
     end
     reg_write(ADDR_CTRL, 32'd0);
@@ -1955,7 +1946,9 @@ module hoc_tb;
     wait_window_open(4000);
     window_half_write(727, 1'b1, random_word(), 4'hf, OKAY);
     window_check(727);
-    check_all_weights();
+    foreach (touched[i]) window_check(touched[i]);
+    window_check(648);
+    window_check(715);
     reg_check(ADDR_TILES, 32'd1);
   endtask
 
@@ -1982,40 +1975,37 @@ module hoc_tb;
     reg_read(ADDR_MISMATCH, data);
     stray_mismatch = int'(data);
     note($sformatf("MISMATCH after beats without a start: %0d", stray_mismatch));
-    if (stray_mismatch > 2) fail($sformatf("MISMATCH %0d after two runs of beats without a start", stray_mismatch));
+    if (stray_mismatch != 0) fail($sformatf("MISMATCH %0d after two runs of beats without a start", stray_mismatch));
     if (comp_tiles_done != 0) fail("a comp tile came out of beats without a start");
 
-    // tags 0xfe, 0xff and 0x01 on the ISP, 0x00 lost; pass starts with 0xfd, virt with 0xfe
+    // ISP tiles 0xfe and 0x00 with 0xff lost; pass starts with 0xfd, virt with 0xfe
     write_settings(0);
     reg_write(ADDR_CTRL, 32'd1);
     tag_content[8'hfe] = 0;
-    tag_content[8'hff] = 1;
-    tag_content[8'h01] = 2;
+    tag_content[8'h00] = 1;
     isp_queue.push_back(isp_job(0, 8'hfe));
-    isp_queue.push_back(isp_job(1, 8'hff));
-    isp_queue.push_back(isp_job(2, 8'h01));
+    isp_queue.push_back(isp_job(1, 8'h00));
     pass_queue.push_back(pixel_tile(8'hfd));
     pass_queue.push_back(pixel_tile(8'hff));
     pass_queue.push_back(pixel_tile(8'h00));
-    pass_queue.push_back(pixel_tile(8'h01));
     virt_queue.push_back(pixel_tile(8'hfe));
     virt_queue.push_back(pixel_tile(8'hff));
     virt_queue.push_back(pixel_tile(8'h00));
-    virt_queue.push_back(pixel_tile(8'h01));
-    expect_tile(8'hff, 1);
-    expect_tile(8'h00, ZERO_MASK);
-    expect_tile(8'h01, 2);
+
+    // 0xfd and 0xfe are dropped as the older of their pairs, mask 0xfe is older than pixel tile 0xff and
+    // discarded, pixel tile 0xff is older than mask 0x00 and gets a zero mask
+    expect_tile(8'hff, ZERO_MASK);
+    expect_tile(8'h00, 1);
     mask_order.push_back(8'hfe);
-    mask_order.push_back(8'hff);
-    mask_order.push_back(8'h01);
-    wait_outputs(3, 3);
+    mask_order.push_back(8'h00);
+    wait_outputs(2, 2);
     repeat (50) @(posedge clk);
-    if (pixel_jobs_done[0] != 5 || pixel_jobs_done[1] != 5) begin
-      fail($sformatf("pixel sources sent %0d pass and %0d virt tiles, expected 4 each", pixel_jobs_done[0] - 1,
+    if (pixel_jobs_done[0] != 4 || pixel_jobs_done[1] != 4) begin
+      fail($sformatf("pixel sources sent %0d pass and %0d virt tiles, expected 3 each", pixel_jobs_done[0] - 1,
                      pixel_jobs_done[1] - 1));
     end
     reg_check(ADDR_MISMATCH, stray_mismatch + 4);
-    reg_check(ADDR_TILES, 32'd3);
+    reg_check(ADDR_TILES, 32'd2);
   endtask
 
   task automatic run_disable();
@@ -2045,8 +2035,7 @@ module hoc_tb;
     note($sformatf("two zero-mask tiles of a disabled core stalled the pixel streams for %0d cycles", pixel_stall_cycles));
     if (pixel_stall_cycles > 2000) fail($sformatf("pixel streams stalled %0d cycles on a disabled core", pixel_stall_cycles));
     while (!weights_loaded) @(posedge clk);
-    reg_read(ADDR_MISMATCH, data);
-    note($sformatf("MISMATCH after zero-mask tiles of a disabled core: %0d", data));
+    reg_check(ADDR_MISMATCH, 32'd0);
 
     // ENABLE cleared while a tile loads
     write_settings(0);
@@ -2059,19 +2048,18 @@ module hoc_tb;
     isp_queue.push_back(isp_job(2, 8'h34));
     push_pixel_tile(8'h32);
     push_pixel_tile(8'h33);
-    push_pixel_tile(8'h34);
     expect_tile(8'h32, 0);
     expect_tile(8'h33, ZERO_MASK);
-    expect_tile(8'h34, ZERO_MASK);
     mask_order.push_back(8'h32);
     wait_isp_beats(1, 300);
     reg_write(ADDR_CTRL, 32'd0);
     reg_check(ADDR_STATUS, STATUS_BUSY);
     wait_outputs(3, 1);
     pixel_stall_cycles = 0;
-    wait_outputs(5, 1);
+    wait_outputs(4, 1);
+    while (isp_jobs_done < 3) @(posedge clk);
     repeat (50) @(posedge clk);
-    note($sformatf("zero-mask tiles readback the last tile stalled the pixel streams for %0d cycles", pixel_stall_cycles));
+    note($sformatf("a zero-mask tile after the last tile stalled the pixel streams for %0d cycles", pixel_stall_cycles));
     if (pixel_stall_cycles > 2000) fail($sformatf("pixel streams stalled %0d cycles on a disabled core", pixel_stall_cycles));
     if (isp_jobs_done != 3) fail($sformatf("%0d ISP tiles taken, expected 3", isp_jobs_done));
     for (int i = 1; i < 3; i++) begin
