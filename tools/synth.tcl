@@ -40,6 +40,10 @@ set_keep_hierarchy -all -across
 read_rtl -top hoc -define HOC_COLUMNS=$columns {*}$sources
 read_sdc -read_dir /opt/signoff $root/constraints/func.sdc
 
+# The port budgets count from the mean clock arrival at the registers once the tree is built, so
+# the ports are timed against the registers' own edge rather than a source ahead of the tree.
+set_clock_latency 0 [all_clocks]
+
 # the instantiated clock gates stay, even where an enable folds to a constant
 set gates {}
 foreach cell [get_cells -hierarchical *] {
