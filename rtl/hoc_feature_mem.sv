@@ -30,7 +30,9 @@ module hoc_feature_mem (
 
   logic [63:0] bank_data [GROUPS][BANKS];
 
-  // bank ports; the sequencer, the requantizer and the loader never meet on one group
+  // bank ports
+  // The sequencer, the requantizer and the loader never use one group in the same cycle,
+  // so the order of the selects below only settles the mux.
   for (genvar g = 0; g < GROUPS; g++) begin : group
     for (genvar b = 0; b < BANKS; b++) begin : bank
       logic       read_here;
