@@ -239,7 +239,6 @@ module hoc_tb;
   logic [63:0] comp_data [MAX_TILES * PIXEL_BEATS];
   logic [63:0] zero_data [PIXEL_BEATS];
   int case_tiles = 0;
-  string case_name = "";
 
   int tag_content [256];
 
@@ -341,7 +340,6 @@ module hoc_tb;
       fail({"case files of ", name, " are short or malformed"});
       finish_run();
     end
-    case_name = name;
     $display("case %s: %0d tiles", name, case_tiles);
   endtask
 
@@ -1240,7 +1238,7 @@ module hoc_tb;
     pass_tuser <= word[23:15];
     pass_tlast <= word[24];
     pass_tvalid <= with_valid ? word[25] : 1'b0;
-    virt_tdata <= {random_word(), random_long()} >> 16;
+    virt_tdata <= {word[15:0], random_long()};
     virt_tuser <= word[8:0];
     virt_tlast <= word[26];
     virt_tvalid <= with_valid ? word[27] : 1'b0;
@@ -1457,7 +1455,6 @@ module hoc_tb;
   task automatic run_core_reset();
     isp_job_t job;
     logic [63:0] value;
-    int response;
     int release_cycle;
     logic [7:0] base;
     watchdog_cycles = 600000;
@@ -1711,6 +1708,7 @@ module hoc_tb;
           fail($sformatf("weight word %0d reads 0x%016h after both resets, expected 0x%016h or 0x%016h",
                          word, readback, previous, written));
         end
+        if (response == OKAY && readback !== written) fail($sformatf("weight word %0d lost a write answered OKAY", word));
         memory_model[word] = readback;
         if (word != 0) window_check(0);
         window_half_write(word, 1'b1, weights[word][63:32], 4'hf, OKAY);
@@ -1806,7 +1804,6 @@ module hoc_tb;
     logic [63:0] value;
     logic [63:0] saved;
     int response;
-    int write_response;
     logic [15:0] unmapped [7];
     int touched [$];
     watchdog_cycles = 400000;
@@ -2009,9 +2006,7 @@ module hoc_tb;
   endtask
 
   task automatic run_disable();
-    logic [31:0] data;
     logic weights_loaded;
-    int stall;
     watchdog_cycles = 400000;
     load_case("full16");
     power_up();
