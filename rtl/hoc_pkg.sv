@@ -8,7 +8,6 @@ package hoc_pkg;
   parameter int COLUMNS = `HOC_COLUMNS;
 
   parameter int ROWS = 8;
-  parameter int WEIGHT_WORDS = 768;
   parameter int TAPS = 9;
   parameter int INPUT_PASSES = 2;
 
