@@ -126,7 +126,7 @@ Rates
 -----
 
 The block meets 1,792 x 1,792 pixels an eye, both eyes at 90 Hz, which is 35,280 tiles a second and 41,808 cycles a tile at 1.475 GHz.
-The core needs about 40,250 cycles a tile with 16 channels in every layer.
+The core needs 40,216 cycles a tile with 16 channels in every layer.
 The rate holds while the neighbours keep up:
 
 .. list-table::

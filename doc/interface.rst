@@ -150,7 +150,8 @@ Pixel 0 of a beat is the left one.
      - red 39:30, green 29:20, blue 19:10, alpha 9:0, premultiplied
 
 ``pass_`` and ``virt_`` beats are paired one to one and composited into one ``comp_`` beat.
-A ``pass_`` beat and a ``virt_`` beat are taken in the same cycle, so ``pass_tready`` and ``virt_tready`` are equal.
+While the two streams run in step, a ``pass_`` beat and a ``virt_`` beat are taken in the same cycle and ``pass_tready`` equals ``virt_tready``.
+While one stream's beats are dropped by the pairing rule, or while one stream has delivered more beats of a tile than the other, only the other stream's ``_tready`` is high until they are in step again.
 
 Mask stream
 ~~~~~~~~~~~

@@ -292,7 +292,7 @@ Each processing element holds 9 taps x 2 input passes = 18 weights, loaded befor
      - 1
      - 4,608
 
-That is 39,384 cycles of compute, plus 666 cycles of weight loads (one word a cycle), 49 parameter reads and about 150 of pipeline fill, about 40,250 cycles a tile.
+That is 39,384 cycles of compute, plus 738 cycles of weight loads (one word a cycle; a layer-1 word holds two output channels and is read once for each), 49 parameter reads and 45 cycles of set-up, drain and the last writes, 40,216 cycles a tile (measured by the bench run +test=workload).
 The requirement (1,792 x 1,792 per eye, both eyes, 90 Hz, 196 tiles an eye) allows 1.475e9 / 35,280 = 41,808 cycles.
 
 With p = ceil(16 / ``COLUMNS``) output passes, compute takes 17,388 p + 4,608 cycles:
