@@ -1775,7 +1775,7 @@ module hoc_tb;
     end
     push_pixel_tile(base);
 
-    // core reset while both output streams hold a beat
+    // core reset with the ready signals held low and a comp_ beat waiting
     while (!(comp_beat > 1000 && comp_tvalid === 1'b1)) @(posedge clk);
     hold_ready_low = 1'b1;
     repeat (3) @(posedge clk);
