@@ -33,4 +33,49 @@ sim: $(SIM_DIR)/hoc_tb
 		[ "$$result" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
 
+# project checks on the placed layout
+LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+
+.PHONY: layout-check ci
+layout-check: build/hoc/flow/place.def
+	LAYOUT_DEF=$< LAYOUT_LEFS="$(LAYOUT_LEFS)" FLOW_CONFIG=flow/config.mk \
+		SCAN_CHAIN_REPORT=build/hoc/flow/reports/scan_chains.txt SLICE_SITES=build/hoc/flow/reports/slice_sites.txt \
+		START_UTILIZATION_LOG=build/hoc/flow/logs/asap7/hoc/base/2_1_floorplan.log \
+		CHECKS="outline macros pins layers slvt chains slices" \
+		openroad -no_init -no_splash -exit checks/layout_targets.tcl
+
+CI_STEPS := model cases lint function synth place early layout equiv xprop
+ci:
+	@status=0; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); status=1; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; exit $$status
+
+ci-model:
+	@scripts/ci_step.sh model python3 model/test_model.py
+ci-cases:
+	@scripts/ci_step.sh cases sh -c 'rm -rf build/ci/cases && python3 model/gen_cases.py --out build/ci/cases && diff -r -x README.rst tests/cases build/ci/cases'
+ci-lint:
+	@scripts/ci_step.sh lint $(MAKE) --no-print-directory lint
+ci-function:
+	@scripts/ci_step.sh function signoff run signoff/hoc.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-function
+ci-synth:
+	@scripts/ci_step.sh synth $(MAKE) --no-print-directory synth
+ci-place:
+	@scripts/ci_step.sh place $(MAKE) --no-print-directory place build/hoc/flow/place.def
+ci-early:
+	@scripts/ci_step.sh early signoff run signoff/hoc.toml --early build/hoc/flow/place.def --out build/signoff/ci-early
+ci-layout:
+	@scripts/ci_step.sh layout $(MAKE) --no-print-directory layout-check
+ci-equiv:
+	@scripts/ci_step.sh equiv $(MAKE) --no-print-directory equiv
+ci-xprop:
+	@scripts/ci_step.sh xprop $(MAKE) --no-print-directory xprop
+
 -include tools/*.mk

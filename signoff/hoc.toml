@@ -32,3 +32,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# port environment (specification, Port environment)
+[[timing.port]]
+name = "clk"
+driver = "BUFx8_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_clk"
+driver = "BUFx8_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
