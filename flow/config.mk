@@ -34,10 +34,6 @@ export PDN_TCL = $(DESIGN_HOME)/flow/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Thresholds stay as synthesis chose them. The floorplan's repair times the netlist without wires, and
-# its swaps moved most cells to RVT, so the placed design missed the clock by 72 ps instead of 37.
-export SKIP_VT_SWAP = 1
-
 # placement
 # scan insertion, and supply pins for the cells that it adds
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_HOME)/flow/scan_swap.tcl
