@@ -1,7 +1,7 @@
-# Layout flow: OpenROAD-flow-scripts with laypnr as its OpenROAD, from the netlist of tools/synth.mk.
-# The netlist and SDC are copied in as the flow's 1_2_yosys.v and .sdc, and the step that would make them anew is
-# marked old (-o), so the flow never synthesizes. Every input is copied into build/hoc/flow/inputs only when its
-# content changes, so a stage is redone only for a real change.
+# Layout flow: OpenROAD-flow-scripts with laypnr as its OpenROAD, from the netlist of tools/synth.mk as it
+# stands. The netlist and SDC are copied in as the flow's 1_2_yosys.v and .sdc, and the step that would make
+# them anew is marked old (-o), so neither this make nor the flow's synthesizes. Every input is copied only
+# when its content changes, so a stage is redone only for a real change.
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := build/hoc/flow
 FLOW_INPUTS := $(FLOW_BUILD)/inputs
@@ -44,9 +44,13 @@ $(FLOW_INPUTS)/%: %
 	@mkdir -p $(@D)
 	@cmp -s $< $@ || cp $< $@
 
-$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
+$(FLOW_RESULTS)/1_2_yosys.v: flow-netlist
+	@test -f $(FLOW_NETLIST) || { echo "no $(FLOW_NETLIST): run make synth first"; exit 1; }
 	@mkdir -p $(@D)
-	@cmp -s $< $@ || cp $< $@
+	@cmp -s $(FLOW_NETLIST) $@ || cp $(FLOW_NETLIST) $@
+
+.PHONY: flow-netlist
+flow-netlist:
 
 $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	@mkdir -p $(@D)
