@@ -47,9 +47,9 @@ module hoc_requant
 );
 
   localparam int WIDTH = 48;
-  localparam int META = 29;
-  localparam int LAST_LAYER_BIT = 28;
-  localparam int ZERO_BIT = 27;
+  localparam int META = 30;
+  localparam int LAST_LAYER_BIT = 29;
+  localparam int ZERO_BIT = 28;
   localparam logic [9:0] TABLE_BASE = 10'd715;
 
   function automatic logic [WIDTH-1:0] sum3(logic [WIDTH-1:0] a, logic [WIDTH-1:0] b, logic [WIDTH-1:0] c);
@@ -156,15 +156,18 @@ module hoc_requant
   logic            element_zero;
   logic            element_flush;
   logic            element_keep;
+  logic            element_fill;
 
   assign element_zero = !last_layer && (queue_outside[queue_read_pointer] || channel >= queue_channels[queue_read_pointer]);
   assign element_flush = !last_layer && (element_last || channel[2:0] == 3'd7);
   assign element_keep = channel < 5'd16;
+  assign element_fill = !last_layer && element_last && element_keep;
   assign element_meta = {
     last_layer,
     element_zero,
     element_flush,
     element_keep,
+    element_fill,
     channel[2:0],
     channel[3],
     queue_address[queue_read_pointer],
@@ -313,6 +316,7 @@ module hoc_requant
   logic        result_last_layer;
   logic        result_flush;
   logic        result_keep;
+  logic        result_fill;
   logic [2:0]  result_byte;
   logic [9:0]  result_address;
   logic        result_group;
@@ -339,6 +343,7 @@ module hoc_requant
   assign {
     result_flush,
     result_keep,
+    result_fill,
     result_byte,
     result_address,
     result_group,
@@ -424,10 +429,18 @@ module hoc_requant
 
   assign assemble = stage_valid[7] && !result_last_layer;
 
+  // With COLUMNS other than 8 a layer's last pass can end inside a word. The bytes above its
+  // last channel are written as zero, because the next layer reads the whole word.
   always_comb begin
     assembled_data = assembly_data;
     assembled_data[8*result_byte +: 8] = value;
     assembled_mask = assembly_mask | (result_keep ? 8'd1 << result_byte : 8'd0);
+    for (int b = 0; b < 8; b++) begin
+      if (result_fill && 3'(b) > result_byte) begin
+        assembled_data[8*b +: 8] = 8'd0;
+        assembled_mask[b] = 1'b1;
+      end
+    end
   end
 
   hoc_clock_gate assembly_gate (

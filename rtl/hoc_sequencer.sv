@@ -54,8 +54,6 @@ module hoc_sequencer
   input  logic       tile_done
 );
 
-  localparam int PASSES = (16 + COLUMNS - 1) / COLUMNS;
-
   typedef enum logic [2:0] {
     IDLE,
     SETUP,
@@ -106,28 +104,23 @@ module hoc_sequencer
   logic       schedule_clock;
   logic       pass_end;
   logic       tile_end;
+  logic       last_pass;
   logic [1:0] layer;
-  logic [2:0] pass;
   logic [4:0] base;
   logic [1:0] layer_next;
-  logic [2:0] pass_next;
   logic [4:0] base_next;
 
   always_comb begin
     layer_next = layer;
-    pass_next = pass;
     base_next = base;
     if (take_tile) begin
       layer_next = 2'd0;
-      pass_next = '0;
       base_next = '0;
     end else if (pass_end && !tile_end) begin
-      if (layer != 2'd3 && pass != 3'(PASSES - 1)) begin
-        pass_next = pass + 3'd1;
+      if (!last_pass) begin
         base_next = base + 5'(COLUMNS);
       end else begin
         layer_next = layer + 2'd1;
-        pass_next = '0;
         base_next = '0;
       end
     end
@@ -143,26 +136,55 @@ module hoc_sequencer
   always_ff @(posedge schedule_clock) begin
     if (reset) begin
       layer <= '0;
-      pass <= '0;
       base <= '0;
     end else begin
       layer <= layer_next;
-      pass <= pass_next;
       base <= base_next;
     end
   end
 
-  // layer geometry, registered behind the layer
+  // channel counts of the layer
+  logic [4:0] inputs;
+  logic [4:0] outputs;
+  logic [4:0] remaining;
+
+  always_comb begin
+    case (layer)
+      2'd0: begin
+        inputs = 5'd3;
+        outputs = channels[0];
+      end
+      2'd1: begin
+        inputs = channels[0];
+        outputs = channels[1];
+      end
+      2'd2: begin
+        inputs = channels[1];
+        outputs = channels[2];
+      end
+      default: begin
+        inputs = channels[2];
+        outputs = 5'd1;
+      end
+    endcase
+  end
+
+  assign remaining = outputs - base;
+
+  // pass geometry, registered behind the layer and pass
   logic [4:0] width_last;
   logic [4:0] slot_last;
   logic [4:0] row_step;
   logic [3:0] column_last;
+  logic       two_inputs;
 
   always_ff @(posedge clk) begin
     width_last <= 5'd21 - {2'd0, layer, 1'b0};
-    slot_last <= layer == 2'd0 ? 5'd8 : 5'd17;
     row_step <= 5'd22 - {2'd0, layer, 1'b0};
-    column_last <= layer == 2'd3 ? 4'd0 : 4'(COLUMNS - 1);
+    two_inputs <= inputs > 5'd8;
+    slot_last <= inputs > 5'd8 ? 5'd17 : 5'd8;
+    column_last <= remaining > 5'(COLUMNS) ? 4'(COLUMNS - 1) : 4'(remaining - 5'd1);
+    last_pass <= remaining <= 5'(COLUMNS);
   end
 
   // load counters
@@ -242,8 +264,20 @@ module hoc_sequencer
     end
   end
 
-  // load sequence: every column's weights, then every column's parameters
+  // next channel's first weight word
   // Layer 1 holds two channels a word, so an even channel is followed by the same nine words.
+  // With one input pass the second pass's nine words of the channel are skipped.
+  logic [9:0] column_step;
+
+  always_comb begin
+    if (layer == 2'd0) begin
+      column_step = load_channel[0] ? 10'd1 : -10'd8;
+    end else begin
+      column_step = two_inputs ? 10'd1 : 10'd10;
+    end
+  end
+
+  // load sequence: the pass's weights column by column, then its parameters
   always_ff @(posedge clk) begin
     if (state != LOAD) begin
       load_params <= 1'b0;
@@ -259,7 +293,7 @@ module hoc_sequencer
         load_item <= '0;
         load_column_count <= load_column_count + 4'd1;
         load_channel <= load_channel + 5'd1;
-        load_address <= layer == 2'd0 && !load_channel[0] ? load_address - 10'd8 : load_address + 10'd1;
+        load_address <= load_address + column_step;
       end else begin
         load_item <= '0;
         load_params <= 1'b1;
@@ -353,12 +387,7 @@ module hoc_sequencer
     tap_slot <= tap;
     pixel_layer <= layer;
     pixel_base <= base;
-    case (layer)
-      2'd0: pixel_channels <= channels[0];
-      2'd1: pixel_channels <= channels[1];
-      2'd2: pixel_channels <= channels[2];
-      default: pixel_channels <= 5'd1;
-    endcase
+    pixel_channels <= outputs;
     pixel_address <= out_index;
     pixel_outside <= outside;
     pixel_x <= x[3:0];
