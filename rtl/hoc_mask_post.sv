@@ -75,9 +75,9 @@ module hoc_mask_post (
   logic [2:0] slot_done;
   logic [2:0] slot_sent;
   logic [2:0] slot_shown;
-  logic [2:0][7:0] slot_tags;
-  logic [2:0][3:0] slot_edge_flags;
-  logic [2:0][3:0] slot_k;
+  logic [3:0][7:0] slot_tags;
+  logic [3:0][3:0] slot_edge_flags;
+  logic [3:0][3:0] slot_k;
 
   logic       grant_now;
   logic [1:0] free_id;
@@ -133,6 +133,11 @@ module hoc_mask_post (
     assign slot_edge_flags[s] = edges;
     assign slot_k[s] = k;
   end
+
+  // slot 3 never exists, but a two-bit index can still name it
+  assign slot_tags[3] = 8'd0;
+  assign slot_edge_flags[3] = 4'd0;
+  assign slot_k[3] = 4'd0;
 
   // layer-4 blend and ring update
 
@@ -390,12 +395,15 @@ module hoc_mask_post (
       order[order_write] <= done_slot;
   end
 
+  logic [3:0] done_flags;
   logic [2:0] busy_next;
   logic [2:0] done_next;
   logic [2:0] sent_next;
   logic [2:0] shown_next;
   logic [1:0] display_next;
   logic [1:0] write_next;
+
+  assign done_flags = {1'b0, slot_done};
 
   always_comb begin
     busy_next = slot_busy;
@@ -404,7 +412,7 @@ module hoc_mask_post (
     shown_next = slot_shown;
     if (grant_now)
       busy_next[free_id] = 1'b1;
-    if (slot_cancel && !slot_done[slot_cancel_id])
+    if (slot_cancel && !done_flags[slot_cancel_id])
       busy_next[slot_cancel_id] = 1'b0;
     if (done_commit)
       done_next[done_slot] = 1'b1;
@@ -922,7 +930,8 @@ module hoc_mask_post (
   end
 
   // ring of four E rows, 18 columns each (column c + 1 holds x = c)
-  logic [3:0][17:0][7:0] rows;
+  // The rows are padded with zero to 32 columns, the range of a column index.
+  logic [3:0][31:0][7:0] rows;
   logic [63:0] rotated;
   logic        fetch_write;
 
@@ -973,7 +982,7 @@ module hoc_mask_post (
       end
     end
 
-    assign rows[r] = columns;
+    assign rows[r] = 256'(columns);
   end
 
   // upsample and feather pipeline
@@ -1087,13 +1096,17 @@ module hoc_mask_post (
       logic signed [7:0] first;
       logic signed [7:0] position;
       logic              right;
+      logic [7:0]        left_value;
+      logic [7:0]        right_value;
       first = $signed({4'b0000, operation_b.beat[1:0], 2'b00}) - 8'sd11;
       position = first + 8'sd2 * 8'(d);
       right = (position >>> 4) != (first >>> 4);
       fx_c[d] <= position[3:0];
       for (int v = 0; v < 2; v++) begin
-        base_c[v][d] <= window_b[v][{1'b0, right}];
-        slope_c[v][d] <= $signed({1'b0, window_b[v][{right, !right}]}) - $signed({1'b0, window_b[v][{1'b0, right}]});
+        left_value = right ? window_b[v][1] : window_b[v][0];
+        right_value = right ? window_b[v][2] : window_b[v][1];
+        base_c[v][d] <= left_value;
+        slope_c[v][d] <= $signed({1'b0, right_value}) - $signed({1'b0, left_value});
       end
     end
   end
