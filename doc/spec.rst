@@ -323,6 +323,8 @@ With p = ceil(16 / ``COLUMNS``) output passes, compute takes 17,388 p + 4,608 cy
 
 Eight columns is the smallest count that meets the throughput. With ``COLUMNS`` other than 8 an output word fills over several passes, and the writer merges it by read-modify-write on the written group, whose port is otherwise idle.
 
+Channel counts below 16 shorten the schedule. Layer *l* takes ceil(*Cin* / 8) input passes and ceil(*Cout* / ``COLUMNS``) output passes, with *Cin* and *Cout* from the table in section Network, loads only their weights and parameters, and writes the rest of its last pass's word as zero, so a tile at 8/8/8 channels takes 13,475 cycles (the longest interval between mask tiles in the bench run +test=edges).
+
 Pipeline
 --------
 
