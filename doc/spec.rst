@@ -102,7 +102,7 @@ The output of layer *l* at (*y*, *x*) belongs to tile pixel (*x* - 4 + *l*, *y* 
      - 16 x 16
      - no
 
-C1, C2 and C3 come from the CHANNELS register (1 to 16). Output channels from C to 15 are written as zero, so they add nothing in the next layer whatever its weights.
+C1, C2 and C3 come from the CHANNELS register (1 to 16). A layer reads only the ceil(C / 8) input words of a pixel that its input channels fill, and output channels from C to the end of the last word written are zero, so unused channels add nothing in the next layer whatever its weights.
 
 Requantization takes the 32-bit accumulator, the channel's unsigned 16-bit SCALE and its 5-bit SHIFT:
 
