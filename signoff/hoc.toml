@@ -44,6 +44,13 @@ name = "cfg_clk"
 driver = "BUFx8_ASAP7_75t_L"
 load_ff = 10
 
+# scan ports stay timed in func mode, at the mask stream's budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.339]
+output_ns = [0.0, 0.339]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
