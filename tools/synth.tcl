@@ -44,6 +44,10 @@ read_sdc -read_dir /opt/signoff $root/constraints/func.sdc
 # the ports are timed against the registers' own edge rather than a source ahead of the tree.
 set_clock_latency 0 [all_clocks]
 
+# Placement wires added about 60 ps to the first netlist's worst paths, which synthesis had closed
+# without them, so synthesis keeps that much more setup margin than the constraints.
+set_clock_uncertainty -setup 80 [all_clocks]
+
 # the instantiated clock gates stay, even where an enable folds to a constant
 set gates {}
 foreach cell [get_cells -hierarchical *] {
