@@ -45,7 +45,7 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 layout-check: build/hoc/flow/place.def
 	LAYOUT_DEF=$< LAYOUT_LEFS="$(LAYOUT_LEFS)" FLOW_CONFIG=flow/config.mk \
 		SCAN_CHAIN_REPORT=build/hoc/flow/reports/scan_chains.txt SLICE_SITES=build/hoc/flow/reports/slice_sites.txt \
-		START_UTILIZATION_LOG=build/hoc/flow/logs/asap7/hoc/base/2_1_floorplan.log \
+		START_UTILIZATION_LOG=build/hoc/flow/logs/2_1_floorplan.log \
 		CHECKS="outline macros pins layers slvt chains slices" \
 		openroad -no_init -no_splash -exit checks/layout_targets.tcl
 

@@ -105,13 +105,16 @@ if {"macros" in $::env(CHECKS)} {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
       fail "macros: $name outside the core"
     }
-    set keep_out [odb::Rect_create [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    set keep_left [expr {[$box xMin] - $halo}]
+    set keep_bottom [expr {[$box yMin] - $halo}]
+    set keep_right [expr {[$box xMax] + $halo}]
+    set keep_top [expr {[$box yMax] + $halo}]
     set intruders 0
     foreach other [$block getInsts] {
       set master [$other getMaster]
       if {[$master isBlock] || [is_physical $master]} continue
       set other_box [$other getBBox]
-      if {[$other_box xMax] > [$keep_out xMin] && [$other_box xMin] < [$keep_out xMax] && [$other_box yMax] > [$keep_out yMin] && [$other_box yMin] < [$keep_out yMax]} {
+      if {[$other_box xMax] > $keep_left && [$other_box xMin] < $keep_right && [$other_box yMax] > $keep_bottom && [$other_box yMin] < $keep_top} {
         incr intruders
       }
     }

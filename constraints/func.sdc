@@ -55,9 +55,10 @@ budget $core mask_* 339
 set config [at_mean_arrival cfg_clk]
 budget $config axil_* 610
 
-# scan ports carry nothing in this mode and get half a period
-budget $core scan_in* 339
-budget $core scan_out* 339
+# Scan ports carry nothing that is sampled in this mode, so they keep only a nominal 100 ps outside
+# the block; the chain tails lie anywhere in the core, up to 200 um from their pins.
+budget $core scan_in* 100
+budget $core scan_out* 100
 
 # resets
 # rst_n is asynchronous and reaches only its two-stage synchronizer. Its route is bounded to one

@@ -753,6 +753,6 @@ The clock inputs come from the last buffer of the SoC's clock distribution, take
      - 10
 
 The budgets of the streams and of the AXI4-Lite port are those of the integration notes, section Port timing, with a minimum of 0 on every port.
-In ``func`` the scan ports carry nothing and get half a ``clk`` period (339 ps) on each side so that their paths stay timed.
+In ``func`` the scan ports carry nothing that is sampled, and get a nominal 100 ps outside the block so that their paths stay timed.
 In ``shift`` the tester drives and strobes every port within 3,000 ps, 30% of the 10 ns period.
 ``rst_n`` and ``cfg_rst_n`` are asynchronous, have no port budget, and are bounded to one period of their own clock from the pin to the first synchronizer stage, with no hold requirement.

@@ -36,10 +36,11 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 # scan insertion, and supply pins for the cells that it adds
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_HOME)/flow/scan_swap.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_HOME)/flow/pre_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_HOME)/flow/supply.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(DESIGN_HOME)/flow/supply.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_HOME)/flow/place_repair.tcl
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -132,7 +132,11 @@ for {set index 0} {$index < $chain_count} {incr index} {
       $latch setPlacementStatus PLACED
       puts $scan_report "chain $index lockup [$latch getName]"
     }
+    # slice-placed flops are dont_touch against resizing, which also bars new connections
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     [$inst findITerm SI] connect $previous_net
+    $inst setDoNotTouch $held
     set previous_net [[$inst findITerm QN] getNet]
     if {$previous_net eq "NULL"} {
       set previous_net [odb::dbNet_create $block "[$inst getName]_scan_net"]

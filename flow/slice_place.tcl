@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+# the flow sources this file inside a procedure, so what the procedures below share is global
 set micron [$block getDbUnitsPerMicron]
 set site_list $::env(SLICE_SITES)
 
@@ -8,9 +9,9 @@ set array_east 0.78
 set macro_clearance 3.0
 
 set core [$block getCoreArea]
-set core_left [$core xMin]
+set ::core_left [$core xMin]
 set core_right [$core xMax]
-set core_width [expr {$core_right - $core_left}]
+set core_width [expr {$core_right - $::core_left}]
 
 # the array stands between the macros on the south edge and those on the north edge
 set south_top [$core yMin]
@@ -27,40 +28,39 @@ foreach inst [$block getInsts] {
 }
 set region_bottom [expr {$south_top + int($macro_clearance * $micron)}]
 set region_top [expr {$north_bottom - int($macro_clearance * $micron)}]
-set region_left [expr {$core_left + int($array_west * $core_width)}]
-set region_right [expr {$core_left + int($array_east * $core_width)}]
+set region_left [expr {$::core_left + int($array_west * $core_width)}]
+set region_right [expr {$::core_left + int($array_east * $core_width)}]
 
 # rows inside the region, south to north
-set rows {}
+set ::rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] >= $region_bottom && [$box yMax] <= $region_top} {
-    lappend rows [list [$box yMin] [$row getOrient] [$row getSite]]
+    lappend ::rows [list [$box yMin] [$row getOrient] [$row getSite]]
   }
 }
-set rows [lsort -integer -index 0 $rows]
-set site_width [[lindex $rows 0 2] getWidth]
+set ::rows [lsort -integer -index 0 $::rows]
+set ::site_width [[lindex $::rows 0 2] getWidth]
 
 # cells already placed (taps), per row, to step around
-set occupied {}
+set ::occupied {}
 foreach inst [$block getInsts] {
   if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  dict lappend ::occupied [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
 proc free_x {y x width} {
-  global occupied site_width
-  if {![dict exists $occupied $y]} {
+  if {![dict exists $::occupied $y]} {
     return $x
   }
   set moved 1
   while {$moved} {
     set moved 0
-    foreach span [dict get $occupied $y] {
+    foreach span [dict get $::occupied $y] {
       lassign $span low high
       if {$x < $high && $x + $width > $low} {
-        set x [expr {int(ceil(double($high) / $site_width)) * $site_width}]
+        set x [expr {int(ceil(double($high) / $::site_width)) * $::site_width}]
         set moved 1
       }
     }
@@ -77,19 +77,18 @@ proc flop {name} {
   return $inst
 }
 
-set sites [open $site_list w]
+set ::sites [open $site_list w]
 proc put {inst x row_index} {
-  global rows occupied sites site_width core_left
-  lassign [lindex $rows $row_index] y orientation
+  lassign [lindex $::rows $row_index] y orientation
   set width [[$inst getMaster] getWidth]
-  set x [expr {$core_left + int(round(double($x - $core_left) / $site_width)) * $site_width}]
+  set x [expr {$::core_left + int(round(double($x - $::core_left) / $::site_width)) * $::site_width}]
   set x [free_x $y $x $width]
   $inst setOrient $orientation
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   $inst setDoNotTouch 1
-  dict lappend occupied $y [list $x [expr {$x + $width}]]
-  puts $sites "[$inst getName] $x $y $orientation"
+  dict lappend ::occupied $y [list $x [expr {$x + $width}]]
+  puts $::sites "[$inst getName] $x $y $orientation"
 }
 
 # Each column is a stripe; the accumulator sits at its south end, next to the requantizer, and each processing
@@ -105,9 +104,9 @@ if {$columns == 0} {
 set stripe_width [expr {($region_right - $region_left) / $columns}]
 set slot_count 18
 set accumulator_rows 4
-set band_rows [expr {([llength $rows] - $accumulator_rows - 1) / 8}]
+set band_rows [expr {([llength $::rows] - $accumulator_rows - 1) / 8}]
 if {$band_rows < $slot_count + 1} {
-  error "slice placement: [llength $rows] rows leave $band_rows a band, fewer than [expr {$slot_count + 1}]"
+  error "slice placement: [llength $::rows] rows leave $band_rows a band, fewer than [expr {$slot_count + 1}]"
 }
 
 set placed 0
@@ -135,5 +134,5 @@ for {set column 0} {$column < $columns} {incr column} {
     }
   }
 }
-close $sites
+close $::sites
 puts "slice placement: $placed registers of $columns columns fixed, stripes [format %.2f [expr {double($stripe_width) / $micron}]] um wide"

@@ -44,12 +44,12 @@ name = "cfg_clk"
 driver = "BUFx8_ASAP7_75t_L"
 load_ff = 10
 
-# scan ports stay timed in func mode, at the mask stream's budget
+# scan ports stay timed in func mode, with a nominal outside share (constraints, func mode)
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.339]
-output_ns = [0.0, 0.339]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 
 [[timing.port]]
 name = "*"
