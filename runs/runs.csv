@@ -1,2 +1,3 @@
 run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 synth_first,2026-12-22,da860a6,synthesis,-16,,,,,66702,19653.3,"worst slack by the layout estimate of synthesis; ideal clocks without high-fanout buffers give -600 and -41214; SLVT 7.5%"
+place_slices,2026-12-22,9ddc583,placement,22.3,0,-12.0,,,77689,21948,"after setup repair at placement; before repair -48.4/-191.7; 9,984 slice-placed registers on site; SLVT 8.94%"
