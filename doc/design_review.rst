@@ -105,3 +105,10 @@ Bench runs are named by their plusarg.
      - medium
      - Each ring value follows the change of the tile pixel beside it (specification, section Mask).
      - ``+test=seam`` (case seam)
+
+Weaknesses that remain
+----------------------
+
+- The ring rule of R18 assumes that the pixels beyond a tile edge change as much as the edge pixel beside them. Where a hand edge moves almost along a tile border, the reference model gives a step of up to 150 in the feathered mask across the border, against at most 17 inside a tile. The seam case therefore draws its second pair with an edge that crosses the border at an angle (step at most 5).
+- The fix of R17 holds ``pass_tready`` and ``virt_tready`` low for about 3 cycles at each tile boundary at the display's average rate, and for 66 cycles at one beat a cycle, while the line buffer takes the next tile's first rows. The latency of every beat stays 6 cycles.
+- The port timing run of R13, with the external clock at 380 ps, is not made yet, because no clock tree exists.
