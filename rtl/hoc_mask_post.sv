@@ -1185,10 +1185,11 @@ module hoc_mask_post (
       for (int p = 0; p < 2; p++) begin
         logic [1:0] slot;
         slot = operation_g.prefill ? 2'(lane + 2) : operation_g.row + 2'd2;
-        if (operation_g.prefill || lane == 0) begin
-          line_write_data[16 * slot + 8 * p +: 8] = horizontal_g[lane][p];
-          line_write_mask[16 * slot + 8 * p +: 8] = 8'hff;
-        end
+        for (int s = 0; s < 4; s++)
+          if ((operation_g.prefill || lane == 0) && slot == 2'(s)) begin
+            line_write_data[16 * s + 8 * p +: 8] = horizontal_g[lane][p];
+            line_write_mask[16 * s + 8 * p +: 8] = 8'hff;
+          end
       end
 
     for (int p = 0; p < 2; p++) begin

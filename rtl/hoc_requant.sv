@@ -431,11 +431,15 @@ module hoc_requant
 
   // With COLUMNS other than 8 a layer's last pass can end inside a word. The bytes above its
   // last channel are written as zero, because the next layer reads the whole word.
+  // The byte is placed by comparing a constant index, not by a variable part-select. Yosys
+  // writes the latter out as a part-select with a negative base, which Verilator misreads.
   always_comb begin
     assembled_data = assembly_data;
-    assembled_data[8*result_byte +: 8] = value;
     assembled_mask = assembly_mask | (result_keep ? 8'd1 << result_byte : 8'd0);
     for (int b = 0; b < 8; b++) begin
+      if (3'(b) == result_byte) begin
+        assembled_data[8*b +: 8] = value;
+      end
       if (result_fill && 3'(b) > result_byte) begin
         assembled_data[8*b +: 8] = 8'd0;
         assembled_mask[b] = 1'b1;
