@@ -44,3 +44,22 @@ export POST_DETAIL_PLACE_TCL = $(DESIGN_HOME)/flow/place_repair.tcl
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree
+# The tree is balanced with a skew bound, and the clock gates stay as synthesis made them. The flow's own
+# repair is skipped, because post_cts.tcl first reads the constraints again with propagated clocks.
+export PRE_CTS_TCL = $(DESIGN_HOME)/flow/cts.tcl
+export POST_CTS_TCL = $(DESIGN_HOME)/flow/post_cts.tcl
+export TREE_SDC_FILE = $(DESIGN_HOME)/constraints/func.sdc
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                  -root_buf BUFx12f_ASAP7_75t_L -max_skew 30 -no_gate_clones -no_inverters
+export SKIP_CTS_REPAIR_TIMING = 1
+export TREE_DELAY_CELL = BUFx4_ASAP7_75t_L
+export TREE_MACRO_CELL = BUFx12f_ASAP7_75t_L
+# Mean latency by the placement estimate. The sinks spread over about 27 ps with the macros at the late
+# end, and a root buffer adds 25 ps, so 355 keeps the latest pin under the neighbours' 380 ps.
+export TREE_INSERTION_TARGET = 355
+# Margins for the repair after the tree, under names of their own, because the floorplan step's repair
+# reads the flow's SETUP_SLACK_MARGIN and would change the placement.
+export TREE_SETUP_MARGIN = 10
+export TREE_HOLD_MARGIN = 5
