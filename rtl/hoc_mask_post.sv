@@ -665,7 +665,8 @@ module hoc_mask_post (
 
   always_ff @(posedge stream_out_clk) begin
     mask_tdata <= stream_half ? stream_buffer[stream_read][63:32] : stream_buffer[stream_read][31:0];
-    mask_tuser <= stream_beat == 6'd0 ? {slot_tags[stream_slot], 1'b1} : 9'd0;
+    // cleared in reset, where the slot tags are still unknown, so tuser is never X
+    mask_tuser <= stream_beat == 6'd0 && !reset ? {slot_tags[stream_slot], 1'b1} : 9'd0;
   end
 
   // display: tile in progress, prefill of the next one
