@@ -2,3 +2,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 synth_first,2026-12-22,da860a6,synthesis,-16,,,,,66702,19653.3,"worst slack by the layout estimate of synthesis; ideal clocks without high-fanout buffers give -600 and -41214; SLVT 7.5%"
 place_slices,2026-12-22,9ddc583,placement,22.3,0,-12.0,,,77689,21948,"after setup repair at placement; before repair -48.4/-191.7; 9,984 slice-placed registers on site; SLVT 8.94%"
 cts_trial,2026-12-22,bc9bb35,global route,11.7,0,3.3,1474,,84860,22863,"clock tree with SRAM clocks on the register tree and root delay, then global route; after the tree +20.3/0 and hold +8.2 (SS) +5.1 (FF); insertion at SS clk 343.0 to 369.6 (mean 353.6), cfg_clk 360.3 to 367.3 (mean 363.5); 5,799 hold buffers; overflow in tracks over the adjusted capacity"
+mutants_first,2026-12-22,cfa5581,mutants,,,,,,,,"27 of 30 caught, 20 of 20 in control logic; 3 survivors with no port effect at COLUMNS 8"
