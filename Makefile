@@ -49,7 +49,7 @@ layout-check: build/hoc/flow/place.def
 		CHECKS="outline macros pins layers slvt chains slices" \
 		openroad -no_init -no_splash -exit checks/layout_targets.tcl
 
-CI_STEPS := model cases lint function synth place early layout cts insertion equiv xprop
+CI_STEPS := model cases lint function synth place early layout cts slack insertion equiv xprop
 ci:
 	@status=0; passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -75,6 +75,8 @@ ci-layout:
 	@scripts/ci_step.sh layout $(MAKE) --no-print-directory layout-check
 ci-cts:
 	@scripts/ci_step.sh cts $(MAKE) --no-print-directory cts grt
+ci-slack:
+	@scripts/ci_step.sh slack checks/stage_slack.sh build/hoc/flow/reports/5_global_route.rpt
 ci-insertion:
 	@scripts/ci_step.sh insertion $(MAKE) --no-print-directory insertion-check
 ci-equiv:
