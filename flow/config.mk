@@ -56,9 +56,10 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_7
 export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_DELAY_CELL = BUFx4_ASAP7_75t_L
 export TREE_MACRO_CELL = BUFx12f_ASAP7_75t_L
-# Mean latency by the placement estimate. The sinks spread over about 27 ps with the macros at the late
-# end, and a root buffer adds 25 ps, so 355 keeps the latest pin under the neighbours' 380 ps.
-export TREE_INSERTION_TARGET = 355
+# Mean latency by the placement estimate, never exceeded. The sinks reach up to 26 ps after the mean with
+# the macros at the late end, and the check's own estimate reads about 7 ps later, so 340 keeps the latest
+# pin under the 380 ps cap.
+export TREE_INSERTION_TARGET = 340
 # Margins for the repair after the tree, under names of their own, because the floorplan step's repair
 # reads the flow's SETUP_SLACK_MARGIN and would change the placement.
 export TREE_SETUP_MARGIN = 10

@@ -108,8 +108,9 @@ foreach clock_name {clk cfg_clk} {
   set start [mid_latency $root_pin $clock_name]
   set mean $tree
   set added 0
-  set step 0.0
-  while {$mean + $step / 2 < $target} {
+  # a root buffer adds about 24 ps; no buffer goes in that would take the mean past the target
+  set step 24.0
+  while {$mean + $step <= $target} {
     set buffer [insert_buffer -buffer_cell $::env(TREE_DELAY_CELL) -net $clock_name -location $location \
       -buffer_name clock_delay_$clock_name -net_name clock_delay_$clock_name]
     set_dont_touch $buffer

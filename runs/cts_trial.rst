@@ -144,3 +144,41 @@ The ``clk`` mean is 16 ps under the 370 ps that the specification aims at, so po
 A finer last step at the root, or macro pins nearer the mean, would close part of that.
 The hold buffers are 7% of the instances.
 Not run: detailed routing, extraction and every sign-off check, the ``shift`` mode, equivalence after the repairs (setup repair rebuilt 150 cones of logic), the layout target check on the tree's DEF, and the insertion check on extracted parasitics.
+
+Rerun on the current netlist
+----------------------------
+
+A clean-checkout run of CI on commit 565df2a synthesized the current RTL afresh, and the same tree then failed the insertion check:
+
+.. code-block:: text
+
+   clk: 21690 clock pins, max 389.0 ps (mask_post.store_low.macro/wclk), min 354.6 ps, mean 363.1 ps, spread 34.3 ps
+   FAIL clk: 46 clock pins over 380 ps, the latest mask_post.store_low.macro/wclk at 389.0 ps
+
+The root-delay loop stopped only once the mean had passed its target less half a buffer, so it could end half a buffer (12 ps) past 355 ps, and the sinks reach 26 ps after the mean.
+It now adds a buffer only while the mean stays at or under the target, with a first step of 24 ps taken as known, and the target is 340 ps.
+On the netlist of commit c1c2b8e (``make synth place cts grt insertion-check``, 8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - CI run, target 355
+     - rerun, target 340
+   * - clk insertion at SS, min to max (ps)
+     - 354.6 to 389.0
+     - 330.0 to 365.1
+   * - clk mean (ps)
+     - 363.1
+     - 339.2
+   * - cfg_clk insertion at SS, min to max (ps)
+     - 339.3 to 346.3
+     - 314.7 to 321.7
+   * - setup at SS after global route (ps)
+     -
+     - +8.98
+   * - global-route overflow (tracks)
+     -
+     - 1,459 on 1,399 gcell edges
+
+The mean now lies about 41 ps under the neighbours' 380 ps, so port timing against their trees stays open (review R13).
