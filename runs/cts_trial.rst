@@ -157,7 +157,7 @@ A clean-checkout run of CI on commit 565df2a synthesized the current RTL afresh,
 
 The root-delay loop stopped only once the mean had passed its target less half a buffer, so it could end half a buffer (12 ps) past 355 ps, and the sinks reach 26 ps after the mean.
 It now adds a buffer only while the mean stays at or under the target, with a first step of 24 ps taken as known, and the target is 340 ps.
-On the netlist of commit c1c2b8e (``make synth place cts grt insertion-check``, 8 threads):
+On a fresh netlist of the same RTL (commit cfa5581, unchanged since), with the settings of commit 01b64d5 (``make synth place cts grt insertion-check``, 8 threads):
 
 .. list-table::
    :header-rows: 1
