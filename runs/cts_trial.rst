@@ -182,3 +182,5 @@ On a fresh netlist of the same RTL (commit cfa5581, unchanged since), with the s
      - 1,459 on 1,399 gcell edges
 
 The mean now lies about 41 ps under the neighbours' 380 ps, so port timing against their trees stays open (review R13).
+
+The stage slack check (``checks/stage_slack.sh``), which CI runs on the global-route report, passed at +8.98 ps, and failed as it should on the tree's report from before its repair (``FAIL slack: worst setup slack -160.60 ps``) and on a missing report.
