@@ -64,3 +64,9 @@ export TREE_INSERTION_TARGET = 340
 # reads the flow's SETUP_SLACK_MARGIN and would change the placement.
 export TREE_SETUP_MARGIN = 10
 export TREE_HOLD_MARGIN = 5
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/flow/grt.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(DESIGN_HOME)/flow/final.tcl
