@@ -31,7 +31,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/t
 FLOW_COPIES := $(addprefix $(FLOW_INPUTS)/,$(FLOW_SOURCES) $(FLOW_SDC)) \
 	$(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts grt flow-picture insertion-check
+.PHONY: floorplan place cts grt route final flow-picture insertion-check
 floorplan: $(FLOW_COPIES)
 	$(FLOW_MAKE) floorplan
 
@@ -44,6 +44,20 @@ cts: $(FLOW_COPIES)
 # global route only: the flow's route target would go on to detailed routing
 grt: $(FLOW_COPIES)
 	$(FLOW_MAKE) grt
+
+route: $(FLOW_COPIES)
+	$(FLOW_MAKE) route
+
+# the final database, DEF, netlist and GDS, copied to the names that signoff/hoc.toml gives
+FINAL := build/hoc/final
+final: $(FINAL)/hoc.def $(FINAL)/hoc.gds $(FINAL)/hoc.v
+
+$(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v &: $(FLOW_COPIES)
+	$(FLOW_MAKE) finish
+
+$(FINAL)/hoc.%: $(FLOW_RESULTS)/6_final.%
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
 
 flow-picture: $(FLOW_BUILD)/place.png
 
