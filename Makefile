@@ -41,9 +41,15 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 
-.PHONY: layout-check ci
+.PHONY: layout-check final-layout-check ci
 layout-check: build/hoc/flow/place.def
-	LAYOUT_DEF=$< LAYOUT_LEFS="$(LAYOUT_LEFS)" FLOW_CONFIG=flow/config.mk \
+	$(LAYOUT_CHECK)
+
+# the same checks on the routed layout
+final-layout-check: build/hoc/final/hoc.def
+	$(LAYOUT_CHECK)
+
+LAYOUT_CHECK = LAYOUT_DEF=$< LAYOUT_LEFS="$(LAYOUT_LEFS)" FLOW_CONFIG=flow/config.mk \
 		SCAN_CHAIN_REPORT=build/hoc/flow/reports/scan_chains.txt SLICE_SITES=build/hoc/flow/reports/slice_sites.txt \
 		START_UTILIZATION_LOG=build/hoc/flow/logs/2_1_floorplan.log \
 		CHECKS="outline macros pins layers slvt chains slices" \

@@ -213,17 +213,31 @@ if {"layers" in $::env(CHECKS)} {
       }
     }
   }
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-      set layer [[$shape getTechLayer] getName]
-      if {[regexp {^M([0-9])$} $layer -> level] && $level > $top_routing} {
-        fail "layers: net [$net getName] routed on $layer"
-        break
+  # signal wires, read from the DEF's NETS section, since the database gives no shapes of a wire to Tcl
+  set def [open $::env(LAYOUT_DEF)]
+  set in_nets 0
+  set net ""
+  set high 0
+  while {[gets $def line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+      set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+      break
+    } elseif {$in_nets} {
+      regexp {^\s*- (\S+)} $line -> net
+      foreach {-> layer level} [regexp -all -inline {(?:ROUTED|NEW) (M([0-9]+))} $line] {
+        if {$level > $top_routing} {
+          fail "layers: net $net routed on $layer"
+          incr high
+        }
       }
     }
+  }
+  close $def
+  if {!$in_nets} {
+    fail "layers: no NETS section in $::env(LAYOUT_DEF)"
+  } elseif {!$high} {
+    pass "layers: no signal wire above M$top_routing"
   }
   if {[info exists ::env(FLOW_CONFIG)]} {
     set config [open $::env(FLOW_CONFIG)]
