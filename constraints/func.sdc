@@ -21,7 +21,11 @@ set_timing_derate -early -cell_delay 0.90 $macros
 set_timing_derate -late -cell_delay 1.10 $macros
 
 # scan shift is off in functional mode
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow sets SCAN_ENABLE_FREE and leaves scan_en switching, because the repair of slew skips a
+# net held constant and sign-off still judges the enable tree's slew in this mode.
+if {![info exists ::env(SCAN_ENABLE_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # port environment
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk cfg_clk}]
@@ -32,16 +36,20 @@ set_load 10 [all_outputs]
 # port budgets
 source /opt/signoff/sdc.tcl
 
+# a pattern that matches no port is an error, not an empty constraint
 proc budget {reference pattern outside} {
-    set inputs [get_ports $pattern -filter "direction == input"]
-    set outputs [get_ports $pattern -filter "direction == output"]
-    if {[llength $inputs]} {
-        set_input_delay {*}$reference -max $outside $inputs
-        set_input_delay {*}$reference -min 0 $inputs
+    set ports [get_ports $pattern]
+    if {![llength $ports]} {
+        error "budget: no port matches $pattern"
     }
-    if {[llength $outputs]} {
-        set_output_delay {*}$reference -max $outside $outputs
-        set_output_delay {*}$reference -min 0 $outputs
+    foreach port $ports {
+        if {[get_property $port direction] eq "input"} {
+            set_input_delay {*}$reference -max $outside $port
+            set_input_delay {*}$reference -min 0 $port
+        } else {
+            set_output_delay {*}$reference -max $outside $port
+            set_output_delay {*}$reference -min 0 $port
+        }
     }
 }
 

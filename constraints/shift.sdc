@@ -31,16 +31,20 @@ set_load 10 [all_outputs]
 # port budgets
 source /opt/signoff/sdc.tcl
 
+# a pattern that matches no port is an error, not an empty constraint
 proc budget {reference pattern outside} {
-    set inputs [get_ports $pattern -filter "direction == input"]
-    set outputs [get_ports $pattern -filter "direction == output"]
-    if {[llength $inputs]} {
-        set_input_delay {*}$reference -max $outside $inputs
-        set_input_delay {*}$reference -min 0 $inputs
+    set ports [get_ports $pattern]
+    if {![llength $ports]} {
+        error "budget: no port matches $pattern"
     }
-    if {[llength $outputs]} {
-        set_output_delay {*}$reference -max $outside $outputs
-        set_output_delay {*}$reference -min 0 $outputs
+    foreach port $ports {
+        if {[get_property $port direction] eq "input"} {
+            set_input_delay {*}$reference -max $outside $port
+            set_input_delay {*}$reference -min 0 $port
+        } else {
+            set_output_delay {*}$reference -max $outside $port
+            set_output_delay {*}$reference -min 0 $port
+        }
     }
 }
 
