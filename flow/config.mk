@@ -20,6 +20,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 
 # constraints
 export SDC_FILE = $(DESIGN_HOME)/constraints/func.sdc
+export SCAN_ENABLE_FREE = 1
 
 # floorplan
 export CORE_UTILIZATION = 63
@@ -39,7 +40,7 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_HOME)/flow/pre_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_HOME)/flow/supply.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/scan_stitch.tcl
-export PRE_RESIZE_TCL = $(DESIGN_HOME)/flow/supply.tcl
+export PRE_RESIZE_TCL = $(DESIGN_HOME)/flow/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_HOME)/flow/place_repair.tcl
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
@@ -67,6 +68,11 @@ export TREE_HOLD_MARGIN = 5
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/flow/grt.tcl
+
+# timing repair on the routed database, before the filler cells
+export PRE_FILLCELL_TCL = $(DESIGN_HOME)/flow/eco.tcl
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(DESIGN_HOME)/flow/final.tcl
