@@ -55,7 +55,26 @@ LAYOUT_CHECK = LAYOUT_DEF=$< LAYOUT_LEFS="$(LAYOUT_LEFS)" FLOW_CONFIG=flow/confi
 		CHECKS="outline macros pins layers slvt chains slices" \
 		openroad -no_init -no_splash -exit checks/layout_targets.tcl
 
-CI_STEPS := model cases lint function synth place early layout cts slack insertion equiv xprop
+# every result from a clean checkout to GDS and the hand-off views, the project's own checks on the final
+# layout, and the sign-off
+.PHONY: signoff project-checks
+signoff:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory final views
+	$(MAKE) --no-print-directory project-checks
+	signoff run signoff/hoc.toml
+
+project-checks:
+	checks/route_drc.sh build/hoc/flow/reports
+	checks/stage_slack.sh build/hoc/flow/reports/6_finish.rpt
+	$(MAKE) --no-print-directory final-layout-check
+	$(MAKE) --no-print-directory insertion-check INSERTION_DEF=build/hoc/final/hoc.def
+	$(MAKE) --no-print-directory scan-check
+	$(MAKE) --no-print-directory xprop
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=build/hoc/final/hoc.v EQUIV_SCAN=1
+
+CI_STEPS := model cases lint function synth place early layout cts slack insertion route route-drc \
+	final-slack timing final-layout scan equiv equiv-routed xprop views
 ci:
 	@status=0; passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -85,8 +104,25 @@ ci-slack:
 	@scripts/ci_step.sh slack checks/stage_slack.sh build/hoc/flow/reports/5_global_route.rpt
 ci-insertion:
 	@scripts/ci_step.sh insertion $(MAKE) --no-print-directory insertion-check
+ci-route:
+	@scripts/ci_step.sh route $(MAKE) --no-print-directory final
+ci-route-drc:
+	@scripts/ci_step.sh route-drc checks/route_drc.sh build/hoc/flow/reports
+ci-final-slack:
+	@scripts/ci_step.sh final-slack checks/stage_slack.sh build/hoc/flow/reports/6_finish.rpt
+ci-timing:
+	@scripts/ci_step.sh timing signoff run signoff/hoc.toml --only slack,electrical,constrained,exceptions,sdc \
+		--out build/signoff/ci-timing
+ci-final-layout:
+	@scripts/ci_step.sh final-layout $(MAKE) --no-print-directory final-layout-check
+ci-scan:
+	@scripts/ci_step.sh scan $(MAKE) --no-print-directory scan-check
 ci-equiv:
 	@scripts/ci_step.sh equiv $(MAKE) --no-print-directory equiv
+ci-equiv-routed:
+	@scripts/ci_step.sh equiv-routed $(MAKE) --no-print-directory equiv EQUIV_NETLIST=build/hoc/final/hoc.v EQUIV_SCAN=1
+ci-views:
+	@scripts/ci_step.sh views $(MAKE) --no-print-directory views views-check
 ci-xprop:
 	@scripts/ci_step.sh xprop $(MAKE) --no-print-directory xprop
 
