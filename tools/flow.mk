@@ -59,7 +59,7 @@ $(FINAL)/hoc.%: $(FLOW_RESULTS)/6_final.%
 	@mkdir -p $(@D)
 	@cmp -s $< $@ || cp $< $@
 
-flow-picture: $(FLOW_BUILD)/place.png
+flow-picture: $(FLOW_BUILD)/place.png $(FLOW_BUILD)/final.png
 
 # copies that keep their time stamp while the content stays
 $(FLOW_INPUTS)/%: %
@@ -99,6 +99,11 @@ insertion-check: $(INSERTION_DEF)
 		SDC=$(FLOW_SDC) LIMIT_PS=$(LIMIT_PS) $(FLOW_OPENROAD) -no_init -no_splash -exit checks/insertion_delay.tcl
 
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.def flow/picture.tcl $(FLOW_INPUTS)/flow/config.mk
+	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) OPENROAD_EXE=$(FLOW_OPENROAD) \
+		RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=picture \
+		PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) run
+
+$(FLOW_BUILD)/final.png: $(FINAL)/hoc.def flow/picture.tcl $(FLOW_INPUTS)/flow/config.mk
 	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) OPENROAD_EXE=$(FLOW_OPENROAD) \
 		RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=picture \
 		PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) run
