@@ -600,9 +600,9 @@ module hoc_tb;
     response = read_results[ticket];
   endtask
 
-  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hf);
     int response;
-    axil_write(address, data, 4'hf, 0, response);
+    axil_write(address, data, strobe, 0, response);
     if (response != OKAY) fail($sformatf("write of 0x%08h to 0x%04h answered %0d", data, address, response));
   endtask
 
@@ -940,9 +940,11 @@ module hoc_tb;
                        pass_tready, virt_tready, pixel_index[0], pixel_job[0].tag));
       end
       if (checks_on && port_pass_tvalid && pass_tready !== 1'b1) pixel_stall_cycles++;
+      check_paired_ready();
       pixel_step(0, pass_taken);
       pixel_step(1, virt_taken);
       if (measure_latency && same_beat && pass_taken && virt_taken) pair_cycles.push_back(cycle);
+      if ((pass_taken && pixel_index[0] == 1) || (virt_taken && pixel_index[1] == 1)) mark_pixel_start();
     end
   end
 
@@ -1100,6 +1102,41 @@ module hoc_tb;
       end
     end
   end
+
+  // paired tiles keep both readies high while comp_tready is high
+  // A margin of 16 cycles after comp_tready rises lets the held beats drain. The last beat of a tile is
+  // left out unless +check_last_beat is given, because the block lowers both readies for a cycle before
+  // it when no beat is offered, and a beat offered in that cycle waits.
+  int comp_ready_cycles = 0;
+  logic pixel_paired = 1'b0;
+  logic ready_drop_reported = 1'b0;
+  logic check_last_beat = 1'b0;
+
+  initial check_last_beat = $test$plusargs("check_last_beat");
+
+  function automatic logic expect_paired(input logic [7:0] tag);
+    foreach (comp_queue[i]) if (comp_queue[i].tag == tag) return comp_queue[i].content >= 0;
+    return 1'b0;
+  endfunction
+
+  task automatic mark_pixel_start();
+    pixel_paired = pixel_active[0] && pixel_active[1] && pixel_index[0] == 1 && pixel_index[1] == 1 &&
+                   pixel_job[0].tag == pixel_job[1].tag && expect_paired(pixel_job[0].tag);
+    ready_drop_reported = 1'b0;
+  endtask
+
+  task automatic check_paired_ready();
+    logic in_step;
+    in_step = pixel_active[0] && pixel_active[1] && pixel_job[0].tag == pixel_job[1].tag &&
+              pixel_index[0] == pixel_index[1] && pixel_index[0] >= 1;
+    if (checks_on && in_step && pixel_paired && comp_ready_cycles >= 16 && !core_exempt && !ready_drop_reported &&
+        (pixel_index[0] < PIXEL_BEATS - 1 || check_last_beat) && (pass_tready !== 1'b1 || virt_tready !== 1'b1)) begin
+      fail($sformatf("pass_tready %b virt_tready %b (tvalid %b %b) before beat %0d of paired tile 0x%02h with comp_tready high",
+                     pass_tready, virt_tready, port_pass_tvalid, port_virt_tvalid, pixel_index[0], pixel_job[0].tag));
+      ready_drop_reported = 1'b1;
+    end
+    comp_ready_cycles = port_comp_tready ? comp_ready_cycles + 1 : 0;
+  endtask
 
   // mask checker
   logic [7:0] mask_order [$];
@@ -1458,7 +1495,7 @@ module hoc_tb;
     int release_cycle;
     logic [7:0] base;
     watchdog_cycles = 600000;
-    load_case("full16");
+    load_case("seam");
     power_up();
     load_weights();
     isp_gap = 1;
@@ -1502,10 +1539,10 @@ module hoc_tb;
       window_check(0);
     end
 
-    // traffic with a core reset in each phase of a tile
+    // traffic with a core reset in each phase of a tile, with tags that wrap past 0xff
     comp_loose = 1'b1;
     mask_loose = 1'b1;
-    base = case_tag(0);
+    base = 8'hfe;
     reg_write(ADDR_CTRL, 32'd1);
     for (int n = 0; n < 5; n++) begin
       tag_content[base + 8'(n)] = n % case_tiles;
@@ -1572,7 +1609,7 @@ module hoc_tb;
     logic [63:0] readback;
     logic [63:0] written;
     watchdog_cycles = 400000;
-    load_case("full16");
+    load_case("seam");
     power_up();
     load_weights();
 
@@ -1669,7 +1706,7 @@ module hoc_tb;
     int response;
     int word;
     watchdog_cycles = 300000;
-    load_case("full16");
+    load_case("seam");
 
     // random start
     rst_n = 1'b1;
@@ -1738,7 +1775,7 @@ module hoc_tb;
     logic [7:0] base;
     int tiles;
     watchdog_cycles = 900000;
-    load_case("full16");
+    load_case("seam");
     power_up();
     load_weights();
     isp_gap = 1;
@@ -1807,7 +1844,7 @@ module hoc_tb;
     logic [15:0] unmapped [7];
     int touched [$];
     watchdog_cycles = 400000;
-    load_case("full16");
+    load_case("seam");
     power_up();
     check_register_defaults();
     reg_check(ADDR_STATUS, STATUS_WINDOW_OPEN);
@@ -1834,6 +1871,20 @@ module hoc_tb;
     reg_write(ADDR_BLEND | 16'h3, 32'd5);
     reg_check(ADDR_BLEND, 32'd5);
     reg_check(ADDR_BLEND | 16'h2, 32'd5);
+
+    // byte strobes of the settings
+    reg_write(ADDR_BAND, 32'h1122_3344, 4'b0101);
+    reg_check(ADDR_BAND, 32'hff22_ff44);
+    reg_write(ADDR_BAND, 32'h5566_7788, 4'b1010);
+    reg_check(ADDR_BAND, 32'h5522_7744);
+    reg_write(ADDR_CHANNELS, 32'h0003_0201, 4'b0101);
+    reg_check(ADDR_CHANNELS, 32'h0003_1f01);
+    reg_write(ADDR_CHANNELS, 32'h0c0c_0909, 4'b1010);
+    reg_check(ADDR_CHANNELS, 32'h0003_0901);
+    reg_write(ADDR_DEPTH, 32'h0000_0003, 4'b1110);
+    reg_check(ADDR_DEPTH, 32'h0000_000f);
+    reg_write(ADDR_BLEND, 32'h0000_0003, 4'b1110);
+    reg_check(ADDR_BLEND, 32'd5);
 
     load_weights();
     check_all_weights();
@@ -1928,7 +1979,7 @@ module hoc_tb;
     mask_order.push_back(case_tag(0));
     while (isp_tiles_taken < 1) @(posedge clk);
     for (int i = 0; i < 6; i++) begin
-      repeat (3000) @(posedge clk);
+      repeat (1500) @(posedge clk);
       touched.push_back(random_range(0, 722));
       window_write(touched[touched.size() - 1], random_long(), SLVERR);
       touched.push_back(random_range(0, 722));
@@ -1953,12 +2004,16 @@ module hoc_tb;
     logic [31:0] data;
     int stray_mismatch;
     pixel_job_t job;
+    isp_job_t cut;
     watchdog_cycles = 500000;
-    load_case("full16");
+    load_case("seam");
     power_up();
     load_weights();
-    isp_gap = 1;
     set_pixel_rate(1, 1);
+
+    // At one ISP beat in eight cycles tile 0x00 still loads when mask 0xfe is discarded, so the loader's
+    // writes hold up the display's first fetches, which the discard then leaves stale.
+    isp_gap = 8;
 
     // beats without a start on an idle block
     job = pixel_tile(8'h00);
@@ -1975,40 +2030,50 @@ module hoc_tb;
     if (stray_mismatch != 0) fail($sformatf("MISMATCH %0d after two runs of beats without a start", stray_mismatch));
     if (comp_tiles_done != 0) fail("a comp tile came out of beats without a start");
 
-    // ISP tiles 0xfe and 0x00 with 0xff lost; pass starts with 0xfd, virt with 0xfe
+    // ISP tiles 0xfe, 0x00 and 0x01, with 0xfd and 0xff lost because the next start beat cuts them short
     write_settings(0);
     reg_write(ADDR_CTRL, 32'd1);
     tag_content[8'hfe] = 0;
     tag_content[8'h00] = 1;
+    tag_content[8'h01] = 2;
+    cut = isp_job(3, 8'hfd);
+    cut.beats = 300;
+    isp_queue.push_back(cut);
     isp_queue.push_back(isp_job(0, 8'hfe));
+    cut.tag = 8'hff;
+    isp_queue.push_back(cut);
     isp_queue.push_back(isp_job(1, 8'h00));
+    isp_queue.push_back(isp_job(2, 8'h01));
+
+    // pass starts with 0xfd and virt with 0xfe, both dropped as the older of their pairs; pixel tile 0xff
+    // waits, discards mask 0xfe and gets a zero mask from the newer mask 0x00
     pass_queue.push_back(pixel_tile(8'hfd));
     pass_queue.push_back(pixel_tile(8'hff));
-    pass_queue.push_back(pixel_tile(8'h00));
     virt_queue.push_back(pixel_tile(8'hfe));
     virt_queue.push_back(pixel_tile(8'hff));
-    virt_queue.push_back(pixel_tile(8'h00));
-
-    // 0xfd and 0xfe are dropped as the older of their pairs, mask 0xfe is older than pixel tile 0xff and
-    // discarded, pixel tile 0xff is older than mask 0x00 and gets a zero mask
     expect_tile(8'hff, ZERO_MASK);
-    expect_tile(8'h00, 1);
     mask_order.push_back(8'hfe);
     mask_order.push_back(8'h00);
-    wait_outputs(2, 2);
+    mask_order.push_back(8'h01);
+
+    // pixel tile 0x01 comes once mask 0x00 is out, so its discard stops a display already started
+    while (mask_tiles_done < 2) @(posedge clk);
+    push_pixel_tile(8'h01);
+    expect_tile(8'h01, 2);
+    wait_outputs(2, 3);
     repeat (50) @(posedge clk);
     if (pixel_jobs_done[0] != 4 || pixel_jobs_done[1] != 4) begin
       fail($sformatf("pixel sources sent %0d pass and %0d virt tiles, expected 3 each", pixel_jobs_done[0] - 1,
                      pixel_jobs_done[1] - 1));
     end
-    reg_check(ADDR_MISMATCH, stray_mismatch + 4);
-    reg_check(ADDR_TILES, 32'd2);
+    reg_check(ADDR_MISMATCH, stray_mismatch + 5);
+    reg_check(ADDR_TILES, 32'd3);
   endtask
 
   task automatic run_disable();
     logic weights_loaded;
     watchdog_cycles = 400000;
-    load_case("full16");
+    load_case("seam");
     power_up();
     set_pixel_rate(1, 1);
     isp_gap = 8;
