@@ -33,6 +33,31 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "the lockup latch where scan chain 0 passes from the cfg_clk registers to the clk registers (specification, Scan)"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "registers are 32-bit words and address bits 1:0 are ignored (interface, AXI4-Lite)"
+
+[[allow]]
+what = "unread_input"
+names = ["isp_tlast", "pass_tlast", "virt_tlast"]
+reason = "input tiles are framed by the start bit of tuser and a fixed beat count, and tlast is not read on inputs (interface, Streams)"
+
+[[allow]]
+what = "unread_input"
+names = ["isp_tdata[0]"]
+reason = "luma enters the network as L >> 1 (specification, Input conversion)"
+
+[[allow]]
+what = "unread_input"
+names = ["pass_tdata[30]", "pass_tdata[31]", "pass_tdata[62]", "pass_tdata[63]"]
+reason = "bits 31:30 and 63:62 of a passthrough beat are ignored (interface, Pixel streams)"
+
 # port environment (specification, Port environment)
 [[timing.port]]
 name = "clk"
