@@ -55,6 +55,23 @@ LAYOUT_CHECK = LAYOUT_DEF=$< LAYOUT_LEFS="$(LAYOUT_LEFS)" FLOW_CONFIG=flow/confi
 		CHECKS="outline macros pins layers slvt chains slices" \
 		openroad -no_init -no_splash -exit checks/layout_targets.tcl
 
+# port timing with the neighbours' clock at 380 ps, at SS and FF, each corner in a session of its own
+corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,\
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+NEIGHBOUR_ARRIVAL_PS ?= 380
+
+.PHONY: neighbour-ports
+neighbour-ports: build/hoc/final/hoc.v
+	@status=0; mean=0; for corner in SS FF; do \
+		libs="$(call corner_libs,SS)"; [ $$corner = FF ] && libs="$(call corner_libs,FF)"; \
+		LIBERTY="$$libs" NETLIST=$< SPEF=build/hoc/flow/results/6_final.spef SDC=constraints/func.sdc \
+		CORNER=$$corner NEIGHBOUR_ARRIVAL_PS=$(NEIGHBOUR_ARRIVAL_PS) NEIGHBOUR_SS_MEAN_PS=$$mean \
+		sta -no_splash -exit checks/neighbour_ports.tcl > build/neighbour_$$corner.log 2>&1 || status=1; \
+		grep -E '^(FIGURE|PASS|FAIL)' build/neighbour_$$corner.log || { echo "FAIL neighbour ports: no result at $$corner"; status=1; }; \
+		[ $$corner = SS ] && mean=$$(awk '/^FIGURE clk_mean_SS_ps/ {print $$3}' build/neighbour_SS.log); \
+	done; exit $$status
+
 # every result from a clean checkout to GDS and the hand-off views, the project's own checks on the final
 # layout, and the sign-off
 .PHONY: signoff project-checks
@@ -68,7 +85,8 @@ project-checks:
 	checks/route_drc.sh build/hoc/flow/reports
 	checks/stage_slack.sh build/hoc/flow/reports/6_finish.rpt
 	$(MAKE) --no-print-directory final-layout-check
-	$(MAKE) --no-print-directory insertion-check INSERTION_DEF=build/hoc/final/hoc.def
+	$(MAKE) --no-print-directory insertion-check INSERTION_DEF=build/hoc/final/hoc.def \
+		INSERTION_SPEF=build/hoc/flow/results/6_final.spef
 	$(MAKE) --no-print-directory scan-check
 	$(MAKE) --no-print-directory xprop
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=build/hoc/final/hoc.v EQUIV_SCAN=1

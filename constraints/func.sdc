@@ -37,28 +37,35 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # a pattern that matches no port is an error, not an empty constraint
-proc budget {reference pattern outside} {
+proc budget {reference pattern outside {edge 0}} {
     set ports [get_ports $pattern]
     if {![llength $ports]} {
         error "budget: no port matches $pattern"
     }
     foreach port $ports {
         if {[get_property $port direction] eq "input"} {
-            set_input_delay {*}$reference -max $outside $port
-            set_input_delay {*}$reference -min 0 $port
+            set_input_delay {*}$reference -max [expr {$edge + $outside}] $port
+            set_input_delay {*}$reference -min $edge $port
         } else {
-            set_output_delay {*}$reference -max $outside $port
-            set_output_delay {*}$reference -min 0 $port
+            set_output_delay {*}$reference -max [expr {$outside - $edge}] $port
+            set_output_delay {*}$reference -min [expr {-$edge}] $port
         }
     }
 }
 
+# The neighbours' trees reach their registers at 380 ps. NEIGHBOUR_CLOCK_PS, set only for the port timing
+# run of the design review (R13), puts their clock edge at that arrival in place of this block's mean.
 set core [at_mean_arrival clk]
-budget $core isp_* 373
-budget $core pass_* 271
-budget $core virt_* 271
-budget $core comp_* 271
-budget $core mask_* 339
+set edge 0
+if {[info exists ::env(NEIGHBOUR_CLOCK_PS)]} {
+    set core [list -clock clk]
+    set edge $::env(NEIGHBOUR_CLOCK_PS)
+}
+budget $core isp_* 373 $edge
+budget $core pass_* 271 $edge
+budget $core virt_* 271 $edge
+budget $core comp_* 271 $edge
+budget $core mask_* 339 $edge
 
 set config [at_mean_arrival cfg_clk]
 budget $config axil_* 610
