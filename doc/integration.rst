@@ -161,23 +161,35 @@ The drop of the top-level grid up to these pins adds to it, and must fit the par
 Hand-off views
 --------------
 
-The block is handed to chip integration as the views below, each built from the routed block.
+The block is handed to chip integration as the views below, each built from the routed block by ``make views`` into build/hoc/views.
 Figures that rest on the macros' typical-only timing views (with a 10% derate) are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - file
      - content
    * - GDS
-     - the block's layout with the macros merged
+     - hoc.gds
+     - the block's layout with the standard cells merged; the SRAM macros are empty cells of their names, to be replaced by the memory compiler's layout
    * - LEF
-     - the abstract: outline, pins on their edges and layers, obstructions, supply pins on M9
-   * - Liberty, SS and FF
-     - timing models of the ports at SS (0.63 V, 100 C) and FF, from the routed block
+     - hoc.lef
+     - the abstract: outline, pins on their edges and layers, supply straps on M9, and obstructions over the whole outline on M1 to M9
+   * - Liberty
+     - hoc_ss.lib, hoc_ff.lib
+     - timing models of the ports at SS (0.63 V, 100 C) and FF, each written with only its own corner loaded
    * - netlist
-     - the routed Verilog netlist with scan chains and clock trees
+     - hoc.v, hoc_power.v
+     - the routed netlist with scan chains and clock trees, without and with supply connections
    * - SPEF
-     - the parasitics extracted from the routed block
+     - hoc.spef
+     - the parasitics extracted from the routed block, one file for both corners
    * - SDC
+     - func.sdc, shift.sdc
      - the constraints of the ``func`` and ``shift`` modes
+
+The Liberty arcs count from the block's clock pins and include the block's own clock insertion delay, so a setup arc can be negative.
+They are written from the constraints without the driving cells of the ports, and they include the 5% on-chip variation derates (10% on the macros).
+The kit's extraction rules have one model, so one SPEF serves both corners.
+The SDC files take their port budgets from the mean clock arrival with a helper procedure of the sign-off environment (``at_mean_arrival``), which the top level must provide or replace with the arrival that its own tree gives.
