@@ -87,16 +87,18 @@ $(FLOW_BUILD)/cts.def: $(FLOW_RESULTS)/4_cts.odb
 	ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $@) $(FLOW_PNR) -exit -no_init -threads $(FLOW_THREADS) \
 		$(FLOW_HOME)/scripts/write_def.tcl
 
-# clock insertion delay at SS, in openroad, on the DEF of the tree; INSERTION_DEF and LIMIT_PS may be given
+# clock insertion delay at SS, in openroad, on the DEF of the tree; INSERTION_DEF, INSERTION_SPEF (routed
+# parasitics in place of the placement estimate) and LIMIT_PS may be given
 FLOW_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 FLOW_SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_LIBS)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
 	$(FLOW_LIBS)/fakeram_256x64.lib $(FLOW_LIBS)/fakeregfile_64x64.lib
 INSERTION_DEF ?= $(FLOW_BUILD)/cts.def
+INSERTION_SPEF ?=
 LIMIT_PS ?= 380
 
 insertion-check: $(INSERTION_DEF)
 	FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$< LAYOUT_LEFS="$(LAYOUT_LEFS)" LIBERTY="$(FLOW_SLOW_LIBS)" \
-		SDC=$(FLOW_SDC) LIMIT_PS=$(LIMIT_PS) $(FLOW_OPENROAD) -no_init -no_splash -exit checks/insertion_delay.tcl
+		SDC=$(FLOW_SDC) SPEF=$(INSERTION_SPEF) LIMIT_PS=$(LIMIT_PS) $(FLOW_OPENROAD) -no_init -no_splash -exit checks/insertion_delay.tcl
 
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.def flow/picture.tcl $(FLOW_INPUTS)/flow/config.mk
 	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) OPENROAD_EXE=$(FLOW_OPENROAD) \
