@@ -245,8 +245,8 @@ module hoc_blender (
     active_next = (tile_active && !tile_end) || enter_paired || enter_zero;
     zero_next = tile_active ? tile_zero : enter_zero;
     beat_next = tile_active ? 14'(tile_beat) + 14'(consume) : 14'd0;
-    pass_ahead = 3'(pass_held) - 3'(pass_pop) + 3'(pass_tready);
-    virt_ahead = 3'(virt_held) - 3'(virt_pop) + 3'(virt_tready);
+    pass_ahead = 3'(pass_held) - 3'(pass_pop) + 3'(pass_tready && pass_tvalid);
+    virt_ahead = 3'(virt_held) - 3'(virt_pop) + 3'(virt_tready && virt_tvalid);
     most_ahead = pass_ahead > virt_ahead ? pass_ahead : virt_ahead;
     pairs_ok = zero_next || complete_next || level_next > 5'(most_ahead);
 
