@@ -1104,15 +1104,14 @@ module hoc_tb;
   end
 
   // paired tiles keep both readies high while comp_tready is high
-  // A margin of 16 cycles after comp_tready rises lets the held beats drain. The last beat of a tile is
-  // left out unless +check_last_beat is given, because the block lowers both readies for a cycle before
-  // it when no beat is offered, and a beat offered in that cycle waits.
+  // A margin of 16 cycles after comp_tready rises lets the held beats drain. +skip_last_beat leaves the
+  // last beat of a tile out.
   int comp_ready_cycles = 0;
   logic pixel_paired = 1'b0;
   logic ready_drop_reported = 1'b0;
-  logic check_last_beat = 1'b0;
+  logic check_last_beat = 1'b1;
 
-  initial check_last_beat = $test$plusargs("check_last_beat");
+  initial check_last_beat = !$test$plusargs("skip_last_beat");
 
   function automatic logic expect_paired(input logic [7:0] tag);
     foreach (comp_queue[i]) if (comp_queue[i].tag == tag) return comp_queue[i].content >= 0;
