@@ -57,10 +57,11 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_7
 export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_DELAY_CELL = BUFx4_ASAP7_75t_L
 export TREE_MACRO_CELL = BUFx12f_ASAP7_75t_L
-# Mean latency by the placement estimate, never exceeded. The sinks reach up to 26 ps after the mean with
-# the macros at the late end, and the check's own estimate reads about 7 ps later, so 340 keeps the latest
-# pin under the 380 ps cap.
-export TREE_INSERTION_TARGET = 340
+# Mean latency by the placement estimate, never exceeded, in steps of one root buffer (about 26 ps).
+# Routed, the registers' mean reads 9 ps under this estimate and the latest register 22 ps over the
+# mean, so 355 gives clk a fifth root buffer, a routed mean near 344 ps and the latest register near
+# 366 ps, closer to the neighbours' 380 ps without reaching it. cfg_clk keeps its nine.
+export TREE_INSERTION_TARGET = 355
 # Margins for the repair after the tree, under names of their own, because the floorplan step's repair
 # reads the flow's SETUP_SLACK_MARGIN and would change the placement.
 export TREE_SETUP_MARGIN = 10
