@@ -52,13 +52,14 @@ Clocks
 The block times every path between the two clocks at one core period, so any skew between them at the pins counts against those paths and must be kept small.
 
 The ISP and the display pipe balance their clock trees to 380 ps of insertion delay at SS.
-This block's trees are aimed just under the same 380 ps cap, so its port registers see the clock when the neighbours' registers do.
+This block's trees are aimed just under the same 380 ps cap. Routed, the ``clk`` registers reach a mean of about 327 ps at SS, so the block's registers see the clock about 50 ps before the neighbours' registers do (runs/route_first.rst).
 The top-level tree must deliver ``clk`` to this block's pin with the same latency as to the neighbours' clock pins, and ``cfg_clk`` with the same latency as ``clk``.
 
 Port timing
 -----------
 
-Every port input goes straight into a flip-flop and every port output comes straight from one.
+Every port output comes straight from a flip-flop, and every port input goes straight into one, except the ``tready`` inputs of the output streams, which also reach the enable of the output stage's clock gate through a few gates.
+That clock gate is clocked about 65 ps before the registers' mean, and its enable has the tightest input path: timed against the neighbours' clock at 380 ps, ``mask_tready`` misses setup at SS by 13.5 ps.
 The budgets below are the share of the period outside the block, counted from the mean clock arrival at the registers, and the neighbours must deliver within them.
 The driving cell and load assumed on every port are given in the specification, section Port environment.
 
