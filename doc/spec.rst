@@ -566,8 +566,24 @@ Outline
 
 The outline is a rectangle at 1.5:1, wide, with 63% starting utilization, fixed at RTL freeze.
 Utilization is the standard-cell area, with every flop counted as its scan flop, plus the macro area, over the core area.
-The floorplan script computes the outline from the synthesized netlist.
-The figures below start from the plan's cell estimate, which the first synthesis replaces.
+Until the freeze the floorplan script computed the outline from the synthesized netlist.
+The RTL was frozen at commit bc84aa7, whose netlist gave 62.9% starting utilization, and the outline is now fixed in the flow settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width
+     - height
+   * - core
+     - 226.8 um
+     - 151.2 um
+   * - die, with a 2.16 um margin on each side for the pins
+     - 231.12 um
+     - 155.52 um
+
+From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
+The plan's first estimate, which the first synthesis replaced, was:
 
 .. list-table::
    :header-rows: 1

@@ -26,6 +26,10 @@ export SCAN_ENABLE_FREE = 1
 export CORE_UTILIZATION = 63
 export CORE_ASPECT_RATIO = 0.6667
 export CORE_MARGIN = 2.16
+# The outline is fixed at RTL freeze (bc84aa7), where the synthesized netlist gave 62.9% starting
+# utilization at 1.5:1. The die adds the margin on each side: 231.12 x 155.52 um.
+export CORE_WIDTH = 226.8
+export CORE_HEIGHT = 151.2
 export PRE_FLOORPLAN_TCL = $(DESIGN_HOME)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_HOME)/flow/floorplan.tcl
 export IO_CONSTRAINTS = $(DESIGN_HOME)/flow/pins.tcl

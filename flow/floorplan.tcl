@@ -28,10 +28,15 @@ if {![llength [$block getRows]]} {
     }
   }
 
-  # core of that area at the utilization, width over height 1 / CORE_ASPECT_RATIO
-  set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-  set height [snap [expr {sqrt($core_area * $::env(CORE_ASPECT_RATIO))}] 0.54]
-  set width [snap [expr {$core_area / $height}] 0.216]
+  # core of that area at the utilization, width over height 1 / CORE_ASPECT_RATIO, unless the outline is fixed
+  if {[info exists ::env(CORE_WIDTH)] && [info exists ::env(CORE_HEIGHT)]} {
+    set width $::env(CORE_WIDTH)
+    set height $::env(CORE_HEIGHT)
+  } else {
+    set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+    set height [snap [expr {sqrt($core_area * $::env(CORE_ASPECT_RATIO))}] 0.54]
+    set width [snap [expr {$core_area / $height}] 0.216]
+  }
   set margin $::env(CORE_MARGIN)
   set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
   set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
