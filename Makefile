@@ -107,7 +107,7 @@ ci-cases:
 ci-lint:
 	@scripts/ci_step.sh lint $(MAKE) --no-print-directory lint
 ci-function:
-	@scripts/ci_step.sh function signoff run signoff/hoc.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-function
+	@scripts/ci_step.sh function signoff run signoff/hoc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 ci-synth:
 	@scripts/ci_step.sh synth $(MAKE) --no-print-directory synth
 ci-place:
