@@ -6,3 +6,4 @@ mutants_first,2026-12-22,cfa5581,mutants,,,,,,,,"27 of 30 caught, 20 of 20 in co
 route_first,2026-12-23,78fc6e1,whole sign-off,23.3,0,6.5,0,0,79512,14033,"first routed layout (flow run 6) and whole sign-off run: 25 checks passed; drc failed on the grid's M5 to M8 via stacks (M6.W.2 603, V7.M7.EN.1 111); structure on the unlisted lockup latch and 12 unread inputs; IR 1.47%; power 144.8 mW; clk registers 296.8 to 339.3 ps at SS"
 route_grid,2026-12-23,5d96ee1,final,10.7,0,5.65,0,0,77086,,"flow run 9 with M7 grid straps and the blender fix: flow's extraction setup +10.7 ps, hold +5.65 ps, no routed repair needed; insertion at SS on routed parasitics clk 311.8 to 350.8 ps (mean 327.3), cfg_clk 316.4 to 325.0; SLVT 12.81%; neighbour port run: mask_tready -13.54 ps at SS"
 signoff_first,2026-12-23,9b1fd3e,whole sign-off,17.5,0,5.5,0,0,77086,13981,"28 checks passed, record failed on its stale pending row; IR 1.65%; power 146.5 mW; coverage 100%/99.8%; mutants 27/30, 20/20; drc on 77 of 384 windows"
+signoff_pass,2026-12-23,dad0af6,whole sign-off,17.5,0,5.5,0,0,77086,13981,"SIGNOFF PASS: 29 passed, 5 not applicable; figures within 2% of runs/signoff.csv; CI in a clean clone 21 of 21 steps in 43.5 min"

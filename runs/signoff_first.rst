@@ -19,8 +19,13 @@ Verdict
    SIGNOFF FAIL hoc (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The only failure is the pending row for ``record``, which this run made obsolete by writing runs/signoff.csv.
-The row is gone from signoff/pending since.
-No whole run has been made after that change, so no run has yet ended with SIGNOFF PASS.
+The row was then taken out of signoff/pending, and the outline fixed at RTL freeze (a flow rerun gave the same database after every stage).
+A second whole run, ``signoff run signoff/hoc.toml -j 4`` on commit dad0af6 (74 minutes), gave the same figures and ended:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS hoc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 Not applicable: ``antenna`` (the kit has no antenna rules), ``levels`` (no hardened block), ``frozen``, ``rebuilt`` and ``faults`` (none listed).
 
 Figures
