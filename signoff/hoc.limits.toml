@@ -77,3 +77,8 @@ max = 41808
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# outline fixed at RTL freeze: die 231.12 x 155.52 um (core 226.8 x 151.2 um, 1.5:1 at 63% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 35944
