@@ -507,6 +507,7 @@ Every register bank of 8 bits or more that has an enable is clocked through ``ho
 The enable of every gate includes the unit's reset, so every gate is open while a reset lasts.
 Without it, a bank whose enable is low during a reset never sees its synchronous reset.
 Valid and handshake registers are never gated.
+The two output stages (``comp_`` and ``mask_``) are not gated either, although their banks hold 74 and 41 bits: their load enables follow ``comp_tready`` and ``mask_tready``, and a gate's clock arrives ahead of the registers' clock, so that lead would come out of the port budget. They load through a data enable on the ungated clock, so no input port reaches a clock gate's enable.
 
 Modes
 -----

@@ -508,7 +508,6 @@ module hoc_blender (
   logic        skid_last;
   logic [8:0]  skid_user;
   logic        skid_clk;
-  logic        out_clk;
 
   assign leave = valid_4 && advance;
   assign load = !comp_tvalid || comp_tready;
@@ -534,28 +533,24 @@ module hoc_blender (
     .gated_clk (skid_clk)
   );
 
-  hoc_clock_gate out_gate (
-    .clk       (clk),
-    .enable    (reset || load),
-    .scan_en   (scan_en),
-    .gated_clk (out_clk)
-  );
-
   always_ff @(posedge skid_clk) begin
     skid_data <= result;
     skid_last <= last_4;
     skid_user <= first_4 ? {tag_4, 1'b1} : 9'd0;
   end
 
-  always_ff @(posedge out_clk) begin
-    if (skid_valid) begin
-      comp_tdata <= skid_data;
-      comp_tlast <= skid_last;
-      comp_tuser <= skid_user;
-    end else begin
-      comp_tdata <= result;
-      comp_tlast <= last_4;
-      comp_tuser <= first_4 ? {tag_4, 1'b1} : 9'd0;
+  // a data enable, not a clock gate, so that comp_tready reaches no gate enable (as in the mask output)
+  always_ff @(posedge clk) begin
+    if (reset || load) begin
+      if (skid_valid) begin
+        comp_tdata <= skid_data;
+        comp_tlast <= skid_last;
+        comp_tuser <= skid_user;
+      end else begin
+        comp_tdata <= result;
+        comp_tlast <= last_4;
+        comp_tuser <= first_4 ? {tag_4, 1'b1} : 9'd0;
+      end
     end
   end
 

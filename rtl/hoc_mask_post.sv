@@ -654,19 +654,14 @@ module hoc_mask_post (
     assign stream_buffer[e] = word;
   end
 
-  logic stream_out_clk;
-
-  hoc_clock_gate stream_out_gate (
-    .clk       (clk),
-    .enable    (reset || stream_load),
-    .scan_en   (scan_en),
-    .gated_clk (stream_out_clk)
-  );
-
-  always_ff @(posedge stream_out_clk) begin
-    mask_tdata <= stream_half ? stream_buffer[stream_read][63:32] : stream_buffer[stream_read][31:0];
-    // cleared in reset, where the slot tags are still unknown, so tuser is never X
-    mask_tuser <= stream_beat == 6'd0 && !reset ? {slot_tags[stream_slot], 1'b1} : 9'd0;
+  // a data enable, not a clock gate: mask_tready must reach no gate enable, because the gates are
+  // clocked ahead of the registers and that lead would come out of the port's budget
+  always_ff @(posedge clk) begin
+    if (reset || stream_load) begin
+      mask_tdata <= stream_half ? stream_buffer[stream_read][63:32] : stream_buffer[stream_read][31:0];
+      // cleared in reset, where the slot tags are still unknown, so tuser is never X
+      mask_tuser <= stream_beat == 6'd0 && !reset ? {slot_tags[stream_slot], 1'b1} : 9'd0;
+    end
   end
 
   // display: tile in progress, prefill of the next one
