@@ -42,6 +42,22 @@ if {![llength $inputs] || ![llength $outputs]} {
   fail "neighbour ports: no stream ports"
 }
 set status 0
+
+# no data input may reach a clock gate's enable, since the gate is clocked ahead of the registers
+set enables [get_pins -hierarchical -quiet */ENA]
+if {![llength $enables]} {
+  fail "neighbour ports: no clock gate enables found"
+}
+set gate_inputs [lmap port [all_inputs] {
+  expr {[get_full_name $port] in {clk cfg_clk rst_n cfg_rst_n scan_en} ? [continue] : $port}
+}]
+set gate_paths [find_timing_paths -from $gate_inputs -to $enables -unconstrained -group_path_count 1000 -endpoint_path_count 1]
+puts "FIGURE port_gate_enables_$::env(CORNER) [llength $gate_paths]"
+foreach path $gate_paths {
+  puts "FAIL neighbour ports: [get_full_name [get_property $path startpoint]] reaches the clock gate enable [get_full_name [get_property $path endpoint]]"
+  set status 1
+}
+
 foreach {kind delay from to} [list \
     input_setup max $inputs {} input_hold min $inputs {} \
     output_setup max {} $outputs output_hold min {} $outputs] {
