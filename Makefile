@@ -6,9 +6,10 @@ TESTS := workload edges core_reset cfg_reset both_resets backpressure window tag
 RTL := rtl/hoc_pkg.sv $(filter-out rtl/hoc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MODELS := $(wildcard sim/*.v)
 BENCH := $(sort $(wildcard tb/*.sv))
-SIM_DIR := build/sim
+SIM_ROOT ?= build/sim
+SIM_DIR := $(SIM_ROOT)/columns$(COLUMNS)
 
-.PHONY: all lint sim
+.PHONY: all lint sim sim-columns
 all: lint
 
 lint:
@@ -31,6 +32,13 @@ sim: $(SIM_DIR)/hoc_tb
 		result=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/$$test.log | tail -1); \
 		echo "$$test: $${result:-no verdict}"; \
 		[ "$$result" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
+
+# the requantizer's merge and fill paths, which only COLUMNS other than 8 reach
+sim-columns:
+	@status=0; for columns in 3 9; do \
+		echo "COLUMNS=$$columns"; \
+		$(MAKE) --no-print-directory sim COLUMNS=$$columns TEST=mixed || status=1; \
 	done; exit $$status
 
 # project checks on the placed layout

@@ -323,7 +323,129 @@ With p = ceil(16 / ``COLUMNS``) output passes, compute takes 17,388 p + 4,608 cy
 
 Eight columns is the smallest count that meets the throughput. With ``COLUMNS`` other than 8 an output word fills over several passes, and the writer merges it by read-modify-write on the written group, whose port is otherwise idle.
 
+``COLUMNS`` comes from the define ``HOC_COLUMNS`` and may be 3 to 9. The block is built with 8. The coverage check of the sign-off also runs the bench's mixed case at 3 and at 9, the ends of the range, because only a count other than 8 starts or ends a pass inside a feature word and so reaches the writer's merge and the zeroing of the bytes above a layer's last channel.
+
 Channel counts below 16 shorten the schedule. Layer *l* takes ceil(*Cin* / 8) input passes and ceil(*Cout* / ``COLUMNS``) output passes, with *Cin* and *Cout* from the table in section Network, loads only their weights and parameters, and writes the rest of its last pass's word as zero, so a tile at 8/8/8 channels takes 13,475 cycles (the longest interval between mask tiles in the bench run +test=edges).
+
+Tile cycle count
+~~~~~~~~~~~~~~~~
+
+The tile count is the number of ``clk`` cycles from the cycle in which the sequencer takes a tile to the transfer of the tile's last ``comp_`` beat.
+It is the sum of the core count, up to the tile's first ``mask_`` beat, and the display count, from there to its last ``comp_`` beat.
+Both are given for 8 columns and hold exactly under the conditions at the end of this section.
+
+On an idle core the sequencer takes a tile 3 cycles after its last ISP beat.
+A tile that was loaded while the tile before it computed is taken 2 cycles after that tile ends, which is 10 cycles before that tile's first mask beat.
+Back to back, the first beats of consecutive mask tiles are therefore the core count less 10 cycles apart, 40,216 cycles at 16/16/16 channels and 13,474 at 8/8/8.
+The last beats of the mask tiles vary by a cycle either way around that, because the mask stream shares the store's read port with the display's fetches.
+
+Each output pass takes a set-up cycle, a load of *L* = *c* (*s* + 1) weight and parameter words for its *c* columns of *s* weight slots (9 or 18), a drain cycle, and *n* *s* compute cycles for the layer's *n* output pixels (484, 400, 324 or 256).
+A pass after the first leaves its drain only once the requantizer has finished the pass before, so its set-up, load and drain take max(*L* + 2, 28) cycles, which exceeds *L* + 2 only for a pass of one column, or of two columns with one input pass.
+After the last pass, the last pixel reaches the end of the tile through the array, the requantizer and the sigmoid lookup in 22 cycles, the blend of its logit takes 7 more, and the first mask beat follows 5 cycles later:
+
+    core = sum over passes of (max(L + 2, 28), or L + 2 for the tile's first pass, + n s) + 34
+
+.. list-table::
+   :header-rows: 1
+
+   * - channels (C1/C2/C3)
+     - core count
+     - measured in
+   * - 16/16/16
+     - 40,226
+     - +test=workload
+   * - 8/8/8
+     - 13,484
+     - +test=edges, +test=seam
+   * - 5/11/16
+     - 28,364
+     - +test=mixed
+   * - 16/3/9
+     - 26,747
+     - +test=mixed
+   * - 1/16/2
+     - 19,970
+     - +test=mixed
+
+When the mask is ready, the mask stream and the display's row fetcher start together.
+Before the display starts, the fetcher reads E rows -1 and 0 from the tile's slot into the ring, and the upsampler writes *h* rows -2 to 1 into the line buffer, one word a cycle for 64 cycles.
+Row -1 is a ring row of three words, except on a tile at the north edge, where row 0 takes its place.
+Row 0 is read as its two mask words and the ring word on each side, and a side at the frame edge skips its ring word.
+A read takes 3 cycles and a skipped word 1.
+The first read starts 3 cycles after the mask is ready, the mask stream takes the read port for one cycle that the second read would have used, and the change of row costs one more cycle, so the fetch of *R* reads and *S* skips ends *F* = 3 *R* + *S* + 4 cycles after the mask is ready.
+The 64 line-buffer words follow from the next cycle and the display starts in the cycle after them.
+Its first ``comp_`` beat comes 16 cycles later, through the upsample and feather pipeline and the blender, and its last 8,191 cycles after the first.
+The first mask beat leaves 5 cycles after the mask is ready, so:
+
+    display = F + 1 + 64 + 16 + 8,191 - 5 = F + 8,267
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile
+     - words read (row -1, row 0)
+     - reads *R*
+     - skips *S*
+     - fetch *F*
+     - display count
+     - tile count, 16/16/16
+     - tile count, 8/8/8
+   * - inner
+     - 3, 4
+     - 7
+     - 0
+     - 25
+     - 8,292
+     - 48,518
+     - 21,776
+   * - west or east edge
+     - 3, 3
+     - 6
+     - 1
+     - 23
+     - 8,290
+     - 48,516
+     - 21,774
+   * - north edge
+     - 4, 4
+     - 8
+     - 0
+     - 28
+     - 8,295
+     - 48,521
+     - 21,779
+   * - south edge
+     - 3, 4
+     - 7
+     - 0
+     - 25
+     - 8,292
+     - 48,518
+     - 21,776
+   * - north-west or north-east corner
+     - 3, 3
+     - 6
+     - 2
+     - 24
+     - 8,291
+     - 48,517
+     - 21,775
+   * - south-west or south-east corner
+     - 3, 3
+     - 6
+     - 1
+     - 23
+     - 8,290
+     - 48,516
+     - 21,774
+
+The display counts were measured in the bench run +test=edges, which has one tile of each kind, and in +test=seam and +test=mixed.
+A south edge changes only the fetch of row 16, which the display makes while it runs, so it does not change the count.
+
+The core count holds when ``mask_tready`` is high from the start of the count to the first mask beat, and either the core is idle when the tile's first ISP beat arrives (the tile before, if any, has sent its first mask beat) or the tile's last ISP beat arrives at least 40 cycles before the first mask beat of the tile before.
+In between, the loader's last beats can wait behind the layer-4 blends of the tile before, and the start of the count is not exact.
+The display count holds when the display is idle as the mask becomes ready (every earlier mask tile paired and its last ``comp_`` beat sent), the start beats of the paired ``pass_`` and ``virt_`` tiles are offered by the first mask beat, both streams offer a beat in every cycle, and ``comp_tready`` and ``mask_tready`` stay high.
+With ``COLUMNS`` other than 8 the display count is the same, but the drain after a pass depends on the writer's merges, and the core count is not given.
 
 Pipeline
 --------

@@ -477,3 +477,46 @@ def run_tile(words, beats, tag, edges, band, depth, channels, blend_value):
         mask=mask,
         beats=mask_beats(new),
     )
+
+
+# tile cycle counts, at 8 columns
+PIXEL_WIDTHS = (22, 20, 18, 16)
+PASS_FLOOR = 28
+LAST_PASS_TO_MASK = 22 + 7 + 5
+
+
+def core_cycles(counts):
+    """Cycles from the core taking a tile to its first mask beat."""
+    inputs = [3] + list(counts)
+    outputs = list(counts) + [1]
+    total = 0
+    for layer in range(4):
+        slots = 9 * math.ceil(inputs[layer] / 8)
+        for base in range(0, outputs[layer], 8):
+            load = min(8, outputs[layer] - base) * (slots + 1)
+            overhead = load + 2
+            if total:
+                overhead = max(overhead, PASS_FLOOR)
+            total += overhead + PIXEL_WIDTHS[layer] ** 2 * slots
+    return total + LAST_PASS_TO_MASK
+
+
+def fetch_words(edges):
+    """Word reads and skipped ring words that fetch E rows -1 and 0 before a tile's display starts."""
+    reads = 2 + (not edges & WEST) + (not edges & EAST)
+    skips = bool(edges & WEST) + bool(edges & EAST)
+    if edges & NORTH:
+        return 2 * reads, 2 * skips
+    return reads + 3, skips
+
+
+def display_cycles(edges):
+    """Cycles from a tile's first mask beat to its last comp beat."""
+    reads, skips = fetch_words(edges)
+    fetch = 3 * reads + skips + 4
+    return fetch + 1 + 64 + 16 + (PIXEL_BEATS - 1) - 5
+
+
+def tile_cycles(edges, settings):
+    """Cycles from the core taking a tile to its last comp beat."""
+    return core_cycles(settings.counts) + display_cycles(edges)

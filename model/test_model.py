@@ -206,6 +206,23 @@ def test_ring_update_and_replication():
     assert tile.extended[5][17] == moved and tile.extended[17][17] == moved
 
 
+def test_tile_cycles():
+    # measured in the bench runs +test=edges and +test=mixed, and +test=workload for 16 channels
+    display = {0: 8292, hm.WEST: 8290, hm.EAST: 8290, hm.NORTH: 8295, hm.SOUTH: 8292, hm.NORTH | hm.WEST: 8291,
+               hm.NORTH | hm.EAST: 8291, hm.SOUTH | hm.WEST: 8290, hm.SOUTH | hm.EAST: 8290}
+    for edges, cycles in display.items():
+        assert hm.display_cycles(edges) == cycles
+    core = {(8, 8, 8): 13484, (16, 16, 16): 40226, (5, 11, 16): 28364, (16, 3, 9): 26747, (1, 16, 2): 19970}
+    for counts, cycles in core.items():
+        assert hm.core_cycles(counts) == cycles
+
+    # back to back, the core takes a tile 10 cycles before the first mask beat of the one before
+    assert hm.core_cycles((16, 16, 16)) - 10 == 40216
+    assert hm.tile_cycles(0, hm.Settings()) == 40226 + 8292
+    assert hm.tile_cycles(hm.NORTH | hm.EAST, hm.Settings(channels=0x1F0010)) == 40226 + 8291
+    assert hm.fetch_words(hm.NORTH | hm.WEST) == (6, 2)
+
+
 if __name__ == "__main__":
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     for test in tests:

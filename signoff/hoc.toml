@@ -87,13 +87,15 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# code that COLUMNS = 8 cannot reach
-[[coverage.exclude]]
-module = "hoc_requant"
-text = ["if (result_fill && 3'(b) > result_byte) begin"]
-reason = "with COLUMNS = 8 a layer's last pass ends on column 7, which is byte 7 of its word, so no byte lies above it to be zeroed"
+# both ends of the COLUMNS range, where passes start and end inside a word and the requantizer merges
+[[extra_bench]]
+top = "hoc_tb"
+files = ["tb/hoc_tb.sv", "tb/hoc_tb_axil_monitor.sv", "tb/hoc_tb_stream_monitor.sv"]
+plusargs = ["+test=mixed"]
+defines = ["HOC_COLUMNS=3"]
 
-[[coverage.exclude]]
-module = "hoc_requant"
-text = ["access_data <= writer_state == WRITER_MERGE ? merged : head_data;", "if (head_merge) begin", "WRITER_READ: begin", "WRITER_WAIT: begin", "default: begin"]
-reason = "with COLUMNS = 8 every pass starts at channel 0 or 8, byte 0 of a word, so every queued word has byte 0 written and the read-modify-write path is never taken"
+[[extra_bench]]
+top = "hoc_tb"
+files = ["tb/hoc_tb.sv", "tb/hoc_tb_axil_monitor.sv", "tb/hoc_tb_stream_monitor.sv"]
+plusargs = ["+test=mixed"]
+defines = ["HOC_COLUMNS=9"]

@@ -738,6 +738,170 @@ module hoc_tb;
     scramble_busy = 1'b0;
   endtask
 
+  // tile cycle counts
+`ifdef HOC_COLUMNS
+  localparam int COLUMNS = `HOC_COLUMNS;
+`else
+  localparam int COLUMNS = 8;
+`endif
+
+  int isp_first_at [256] = '{default: -1};
+  int isp_last_at [256] = '{default: -1};
+  int mask_first_at [256] = '{default: -1};
+  int pass_offer_at [256] = '{default: -1};
+  int virt_offer_at [256] = '{default: -1};
+  bit display_idle [256] = '{default: 1'b0};
+  int previous_mask_first = -1;
+  int mask_tiles_started = 0;
+  int comp_tiles_matched = 0;
+  int comp_open_at = -1;
+  int comp_close_at = -1;
+  int comp_ready_low_at = -1;
+  int mask_ready_low_at = -1;
+  int pixel_slow_at = -1;
+  int core_reset_at = -1;
+  logic pixel_full_rate = 1'b1;
+  int core_counts_checked = 0;
+  int display_counts_checked = 0;
+
+  function automatic int channel_count(input logic [31:0] channels, input int layer);
+    int count;
+    count = int'(channels[8 * layer +: 5]);
+    return (count == 0 || count > 16) ? 16 : count;
+  endfunction
+
+  // from the cycle in which the core takes the tile to its first mask beat, at 8 columns
+  function automatic int core_cycles(input logic [31:0] channels);
+    int inputs [4];
+    int outputs [4];
+    int slots;
+    int width;
+    int load;
+    int total;
+    for (int layer = 0; layer < 3; layer++) outputs[layer] = channel_count(channels, layer);
+    outputs[3] = 1;
+    inputs = '{3, outputs[0], outputs[1], outputs[2]};
+    total = 0;
+    for (int layer = 0; layer < 4; layer++) begin
+      slots = inputs[layer] > 8 ? 18 : 9;
+      width = 22 - 2 * layer;
+      for (int base = 0; base < outputs[layer]; base += 8) begin
+        load = (outputs[layer] - base < 8 ? outputs[layer] - base : 8) * (slots + 1);
+        // set-up, load and drain, at least 28 cycles behind an earlier pass
+        if (total == 0 || load + 2 > 28) total += load + 2;
+        else total += 28;
+        total += width * width * slots;
+      end
+    end
+    // last pass to tile end, blend of the last logit, mask stream start
+    return total + 22 + 7 + 5;
+  endfunction
+
+  // from the first mask beat to the last comp beat
+  function automatic int display_cycles(input logic [3:0] edges);
+    int reads;
+    int skips;
+    int fetch;
+    // row 0: two mask words and the ring word of each side that is not a frame edge
+    reads = 2 + (edges[0] ? 0 : 1) + (edges[1] ? 0 : 1);
+    skips = int'(edges[0]) + int'(edges[1]);
+    // row -1: three ring words, or row 0 again at the north edge
+    if (edges[2]) begin
+      reads = 2 * reads;
+      skips = 2 * skips;
+    end else begin
+      reads += 3;
+    end
+    fetch = 3 * reads + skips + 4;
+    return fetch + 1 + 64 + 16 + (PIXEL_BEATS - 1) - 5;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!port_rst_n) core_reset_at = cycle;
+    if (!port_comp_tready) comp_ready_low_at = cycle;
+    if (!port_mask_tready) mask_ready_low_at = cycle;
+    if (!pixel_full_rate) pixel_slow_at = cycle;
+  end
+
+  task automatic timing_isp_beat(input logic [7:0] tag, input int k);
+    if (k == 0) begin
+      isp_first_at[tag] = cycle;
+      isp_last_at[tag] = -1;
+    end
+    if (k == ISP_BEATS - 1) isp_last_at[tag] = cycle;
+  endtask
+
+  task automatic timing_pixel_start(input int s, input logic [7:0] tag);
+    if (s == 0) pass_offer_at[tag] = cycle;
+    else virt_offer_at[tag] = cycle;
+  endtask
+
+  // The core takes a tile 3 cycles after its last ISP beat on an idle core, or 10 cycles before the first
+  // mask beat of the tile before when it was loaded behind it. In between the loader's end is not exact.
+  task automatic timing_mask_start(input logic [7:0] tag);
+    int content;
+    int previous;
+    int start;
+    int expected;
+    content = tag_content[tag];
+    previous = previous_mask_first > core_reset_at ? previous_mask_first : -1;
+    display_idle[tag] = mask_tiles_started == comp_tiles_matched && comp_close_at >= comp_open_at &&
+                        comp_close_at < cycle - 5;
+    mask_first_at[tag] = cycle;
+    previous_mask_first = cycle;
+    mask_tiles_started++;
+
+    start = -1;
+    if (content >= 0 && isp_last_at[tag] >= 0 && isp_first_at[tag] > core_reset_at) begin
+      if (previous < 0 || isp_first_at[tag] > previous) start = isp_last_at[tag] + 3;
+      else if (isp_last_at[tag] + 40 <= previous) start = previous - 10;
+    end
+    if (COLUMNS != 8 || start < 0 || mask_ready_low_at >= start) return;
+    expected = core_cycles(tile_info[content * 8 + 4]);
+    if (cycle - start != expected) begin
+      fail($sformatf("tile 0x%02h took %0d core cycles to its first mask beat, expected %0d (channels 0x%06h)",
+                     tag, cycle - start, expected, tile_info[content * 8 + 4]));
+    end
+    core_counts_checked++;
+  endtask
+
+  task automatic timing_comp_start();
+    comp_open_at = cycle;
+  endtask
+
+  // the mask is ready 5 cycles before its first beat
+  task automatic timing_comp_end(input logic [7:0] tag, input logic paired);
+    int content;
+    int first;
+    int ready;
+    int expected;
+    comp_close_at = cycle;
+    if (!paired) return;
+    comp_tiles_matched++;
+    content = tag_content[tag];
+    first = mask_first_at[tag];
+    ready = first - 5;
+    if (content < 0 || ready <= core_reset_at || !display_idle[tag]) return;
+    if (pass_offer_at[tag] <= core_reset_at || pass_offer_at[tag] > first) return;
+    if (virt_offer_at[tag] <= core_reset_at || virt_offer_at[tag] > first) return;
+    if (comp_ready_low_at >= ready || mask_ready_low_at >= ready || pixel_slow_at >= ready) return;
+    expected = display_cycles(case_edges(content));
+    if (cycle - first != expected) begin
+      fail($sformatf("tile 0x%02h took %0d display cycles from its first mask beat to its last comp beat, expected %0d (edges 0x%0h)",
+                     tag, cycle - first, expected, case_edges(content)));
+    end
+    display_counts_checked++;
+  endtask
+
+  task automatic check_counts_done(input int core_tiles, input int display_tiles);
+    if (COLUMNS == 8 && core_counts_checked != core_tiles) begin
+      fail($sformatf("core cycle count checked on %0d tiles, expected %0d", core_counts_checked, core_tiles));
+    end
+    if (display_counts_checked != display_tiles) begin
+      fail($sformatf("display cycle count checked on %0d tiles, expected %0d", display_counts_checked, display_tiles));
+    end
+  endtask
+
   // ISP source
   typedef struct packed {
     int content;
@@ -810,6 +974,7 @@ module hoc_tb;
           end
         end
         if (k >= 0) isp_beats_taken = k + 1;
+        timing_isp_beat(job.tag, k);
         next_cycle = cycle + isp_gap - 1;
       end
       isp_job_cycles.push_back(cycle - isp_job_first);
@@ -877,6 +1042,7 @@ module hoc_tb;
     junk = random_word();
     user = k == 0 ? {pixel_job[s].tag, 1'b1} : (input_junk ? {junk[7:0], 1'b0} : 9'd0);
     last = input_junk ? junk[8] : (k == PIXEL_BEATS - 1);
+    if (k == 0) timing_pixel_start(s, pixel_job[s].tag);
     if (s == 0) begin
       data = pass_data[index];
       if (input_junk) begin
@@ -1025,6 +1191,7 @@ module hoc_tb;
     end
     if (kind == 0) comp_tiles_paired++;
     if (kind == 1) comp_tiles_zero++;
+    timing_comp_end(comp_tag, kind == 0);
     comp_tiles_done++;
     comp_history_tag.push_back(comp_tag);
     comp_history_kind.push_back(kind);
@@ -1043,6 +1210,7 @@ module hoc_tb;
         return;
       end
       comp_start(comp_tuser[8:1]);
+      timing_comp_start();
     end else if (comp_tuser !== 9'd0) begin
       fail($sformatf("comp_tuser 0x%03h on beat %0d of tile 0x%02h", comp_tuser, comp_beat, comp_tag));
     end
@@ -1161,6 +1329,7 @@ module hoc_tb;
       end
       mask_tag = mask_tuser[8:1];
       mask_start_cycles.push_back(cycle);
+      timing_mask_start(mask_tag);
       if (!mask_loose) begin
         if (mask_order.size() == 0) fail($sformatf("mask tile 0x%02h arrived when no tile was expected", mask_tag));
         else if (mask_order[0] !== mask_tag) fail($sformatf("mask tile carries tag 0x%02h, expected 0x%02h", mask_tag, mask_order[0]));
@@ -1408,6 +1577,7 @@ module hoc_tb;
   task automatic set_pixel_rate(input int add, input int cost);
     pixel_rate_add = add;
     pixel_rate_cost = cost;
+    pixel_full_rate = add >= cost;
     pixel_credit[0] = cost;
     pixel_credit[1] = cost;
   endtask
@@ -1436,6 +1606,7 @@ module hoc_tb;
     reg_check(ADDR_TILES, case_tiles);
     reg_check(ADDR_MISMATCH, 32'd0);
     reg_check(ADDR_STATUS, 32'd0);
+    check_counts_done(case_tiles, case_tiles);
   endtask
 
   task automatic run_workload();
@@ -1469,6 +1640,7 @@ module hoc_tb;
       fail($sformatf("latency measured on %0d beats, expected %0d", latency_beats, case_tiles * PIXEL_BEATS));
     end
     if (latency_max > 10) fail($sformatf("latency %0d cycles exceeds 10", latency_max));
+    check_counts_done(case_tiles, 0);
     $display("FIGURE tile_cycles %0d", steady);
     $display("FIGURE latency_cycles %0d", latency_value);
   endtask
@@ -2137,6 +2309,8 @@ module hoc_tb;
   logic run_known = 1'b0;
 
   task automatic end_run();
+    note($sformatf("cycle counts checked on %0d tiles to the first mask beat and %0d to the last comp beat",
+                   core_counts_checked, display_counts_checked));
     if (comp_queue.size() != 0 || mask_order.size() != 0) begin
       fail($sformatf("%0d comp and %0d mask tiles expected but never seen", comp_queue.size(), mask_order.size()));
     end
