@@ -96,17 +96,54 @@ project-checks:
 	$(MAKE) --no-print-directory insertion-check INSERTION_DEF=build/hoc/final/hoc.def \
 		INSERTION_SPEF=build/hoc/flow/results/6_final.spef
 	$(MAKE) --no-print-directory scan-check
+	$(MAKE) --no-print-directory neighbour-ports
 	$(MAKE) --no-print-directory xprop
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=build/hoc/final/hoc.v EQUIV_SCAN=1
 
 CI_STEPS := model cases lint function synth place early layout cts slack insertion route route-drc \
-	final-slack timing final-layout scan equiv equiv-routed xprop views
+	final-slack timing final-layout neighbour scan equiv equiv-routed xprop views
+CI_STATUS := build/ci/status
+ci_status = $(addprefix $(CI_STATUS)/,$(1))
+
+# Steps run side by side in four lanes of one step at a time, on at most 15 threads: sources 4, flow 8
+# (timing 6), side 2 and side 1. views takes 4 and comes after route, so it uses the 2 that timing leaves.
 ci:
-	@status=0; passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); status=1; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; exit $$status
+	@rm -rf $(CI_STATUS)
+	-@$(MAKE) --no-print-directory --jobs=4 --output-sync=target ci-results
+	@scripts/ci_summary.sh $(CI_STEPS)
+
+.PHONY: ci-results
+ci-results: $(call ci_status,$(CI_STEPS))
+
+# a step's result, written by scripts/ci_step.sh, which fails a step unrun when its inputs did not pass
+$(CI_STATUS)/%:
+	@CI_NEEDS="$(notdir $^)" $(MAKE) --no-print-directory ci-$* || true
+
+# inputs
+$(call ci_status,place equiv): $(call ci_status,synth)
+$(call ci_status,early layout cts): $(call ci_status,place)
+$(call ci_status,slack insertion route): $(call ci_status,cts)
+$(call ci_status,route-drc final-slack timing final-layout neighbour scan equiv-routed views): $(call ci_status,route)
+
+# sources lane: model cases lint xprop function
+$(call ci_status,cases): | $(call ci_status,model)
+$(call ci_status,lint): | $(call ci_status,cases)
+$(call ci_status,xprop): | $(call ci_status,lint)
+$(call ci_status,function): | $(call ci_status,xprop)
+
+# side lane of 2: equiv early scan equiv-routed views
+$(call ci_status,early): | $(call ci_status,equiv)
+$(call ci_status,scan): | $(call ci_status,early)
+$(call ci_status,equiv-routed): | $(call ci_status,scan)
+$(call ci_status,views): | $(call ci_status,equiv-routed)
+
+# side lane of 1: layout slack insertion route-drc final-slack final-layout neighbour
+$(call ci_status,slack): | $(call ci_status,layout)
+$(call ci_status,insertion): | $(call ci_status,slack)
+$(call ci_status,route-drc): | $(call ci_status,insertion)
+$(call ci_status,final-slack): | $(call ci_status,route-drc)
+$(call ci_status,final-layout): | $(call ci_status,final-slack)
+$(call ci_status,neighbour): | $(call ci_status,final-layout)
 
 ci-model:
 	@scripts/ci_step.sh model python3 model/test_model.py
@@ -115,17 +152,19 @@ ci-cases:
 ci-lint:
 	@scripts/ci_step.sh lint $(MAKE) --no-print-directory lint
 ci-function:
-	@scripts/ci_step.sh function signoff run signoff/hoc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
+	@scripts/ci_step.sh function signoff run signoff/hoc.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
 ci-synth:
 	@scripts/ci_step.sh synth $(MAKE) --no-print-directory synth
 ci-place:
 	@scripts/ci_step.sh place $(MAKE) --no-print-directory place build/hoc/flow/place.def
 ci-early:
-	@scripts/ci_step.sh early signoff run signoff/hoc.toml --early build/hoc/flow/place.def --out build/signoff/ci-early
+	@scripts/ci_step.sh early signoff run signoff/hoc.toml --early build/hoc/flow/place.def -j 2 \
+		--out build/signoff/ci-early
 ci-layout:
 	@scripts/ci_step.sh layout $(MAKE) --no-print-directory layout-check
+# the tree's DEF is written on the flow's threads here, so that insertion beside route needs one
 ci-cts:
-	@scripts/ci_step.sh cts $(MAKE) --no-print-directory cts grt
+	@scripts/ci_step.sh cts $(MAKE) --no-print-directory cts grt build/hoc/flow/cts.def
 ci-slack:
 	@scripts/ci_step.sh slack checks/stage_slack.sh build/hoc/flow/reports/5_global_route.rpt
 ci-insertion:
@@ -136,11 +175,15 @@ ci-route-drc:
 	@scripts/ci_step.sh route-drc checks/route_drc.sh build/hoc/flow/reports
 ci-final-slack:
 	@scripts/ci_step.sh final-slack checks/stage_slack.sh build/hoc/flow/reports/6_finish.rpt
+# Six sessions (two modes at three corners) time at once. The two audit sessions that follow run on one
+# thread each and set the length of the step, which more cores would not shorten.
 ci-timing:
-	@scripts/ci_step.sh timing signoff run signoff/hoc.toml --only slack,electrical,constrained,exceptions,sdc \
+	@scripts/ci_step.sh timing signoff run signoff/hoc.toml --only slack,electrical,constrained,exceptions,sdc -j 6 \
 		--out build/signoff/ci-timing
 ci-final-layout:
 	@scripts/ci_step.sh final-layout $(MAKE) --no-print-directory final-layout-check
+ci-neighbour:
+	@scripts/ci_step.sh neighbour $(MAKE) --no-print-directory neighbour-ports
 ci-scan:
 	@scripts/ci_step.sh scan $(MAKE) --no-print-directory scan-check
 ci-equiv:
