@@ -80,6 +80,15 @@ neighbour-ports: build/hoc/final/hoc.v
 		[ $$corner = SS ] && mean=$$(awk '/^FIGURE clk_mean_SS_ps/ {print $$3}' build/neighbour_SS.log); \
 	done; exit $$status
 
+# hold buffers of the routed netlist by the clock branches that they repair, at FF
+.PHONY: hold-buffers
+hold-buffers: build/hoc/final/hoc.v
+	LIBERTY="$(call corner_libs,FF)" NETLIST=$< SYNTH_NETLIST=build/hoc/synth/hoc.v \
+		SPEF=build/hoc/flow/results/6_final.spef SDC=constraints/func.sdc CORNER=FF \
+		HOLD_BUFFER_LIST=build/hold_buffers_FF.tsv \
+		sta -no_splash -threads 4 -exit checks/hold_buffers.tcl > build/hold_buffers_FF.log 2>&1; status=$$?; \
+		grep -E '^(FIGURE|PASS|FAIL)' build/hold_buffers_FF.log; exit $$status
+
 # every result from a clean checkout to GDS and the hand-off views, the project's own checks on the final
 # layout, and the sign-off
 .PHONY: signoff project-checks
