@@ -92,11 +92,16 @@ hold-buffers: build/hoc/final/hoc.v
 # every result from a clean checkout to GDS and the hand-off views, the project's own checks on the final
 # layout, and the sign-off
 .PHONY: signoff project-checks
+SIGNOFF_OUT ?= build/signoff/whole
+SIGNOFF_ARGS ?= -j 8
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory final views
-	$(MAKE) --no-print-directory project-checks
-	signoff run signoff/hoc.toml
+	@status=0; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	signoff run signoff/hoc.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory views-check VIEWS_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
+	exit $$status
 
 project-checks:
 	checks/route_drc.sh build/hoc/flow/reports
@@ -115,7 +120,7 @@ CI_STATUS := build/ci/status
 ci_status = $(addprefix $(CI_STATUS)/,$(1))
 
 # Steps run side by side in four lanes of one step at a time, on at most 15 threads: sources 4, flow 8
-# (timing 6), side 2 and side 1. views takes 4 and comes after route, so it uses the 2 that timing leaves.
+# (timing 6), side 2 and side 1. views takes 4 and comes after timing, whose sign-off folder it reads.
 ci:
 	@rm -rf $(CI_STATUS)
 	-@$(MAKE) --no-print-directory --jobs=4 --output-sync=target ci-results
@@ -132,7 +137,8 @@ $(CI_STATUS)/%:
 $(call ci_status,place equiv): $(call ci_status,synth)
 $(call ci_status,early layout cts): $(call ci_status,place)
 $(call ci_status,slack insertion route): $(call ci_status,cts)
-$(call ci_status,route-drc final-slack timing final-layout neighbour scan equiv-routed views): $(call ci_status,route)
+$(call ci_status,route-drc final-slack timing final-layout neighbour scan equiv-routed): $(call ci_status,route)
+$(call ci_status,views): $(call ci_status,timing)
 
 # sources lane: model cases lint xprop function
 $(call ci_status,cases): | $(call ci_status,model)
@@ -200,7 +206,7 @@ ci-equiv:
 ci-equiv-routed:
 	@scripts/ci_step.sh equiv-routed $(MAKE) --no-print-directory equiv EQUIV_NETLIST=build/hoc/final/hoc.v EQUIV_SCAN=1
 ci-views:
-	@scripts/ci_step.sh views $(MAKE) --no-print-directory views views-check
+	@scripts/ci_step.sh views $(MAKE) --no-print-directory views views-check VIEWS_SIGNOFF=build/signoff/ci-timing
 ci-xprop:
 	@scripts/ci_step.sh xprop $(MAKE) --no-print-directory xprop
 

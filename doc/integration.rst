@@ -162,8 +162,9 @@ The drop of the top-level grid up to these pins adds to it, and must fit the par
 Hand-off views
 --------------
 
-The block is handed to chip integration as the views below, each built from the routed block by ``make views`` into build/hoc/views.
-Figures that rest on the macros' typical-only timing views (with a 10% derate) are estimates.
+The block is released to chip integration as release 1.0 in the views below.
+``make views`` writes them from the routed database and the GDS of the flow's final stage into build/hoc/views, and rewrites a view only when its inputs change.
+The inputs and the folder can be given as ``VIEWS_DB``, ``VIEWS_GDS`` and ``VIEWS_DIR``.
 
 .. list-table::
    :header-rows: 1
@@ -171,26 +172,81 @@ Figures that rest on the macros' typical-only timing views (with a 10% derate) a
    * - view
      - file
      - content
+     - rebuilt by
    * - GDS
-     - hoc.gds
-     - the block's layout with the standard cells merged; the SRAM macros are empty cells of their names, to be replaced by the memory compiler's layout
+     - ``hoc.gds``
+     - The flow's final GDS, the same file that the sign-off run reads, with every filler, decap and tap cell.
+     - ``make final``, copied by ``make views``
    * - LEF
-     - hoc.lef
-     - the abstract: outline, pins on their edges and layers, supply straps on M9, and obstructions over the whole outline on M1 to M9
+     - ``hoc.lef``
+     - The abstract of class BLOCK with the die outline, the signal pins, the VDD and VSS pins and the obstructions.
+     - ``make views``
    * - Liberty
-     - hoc_ss.lib, hoc_ff.lib
-     - timing models of the ports at SS (0.63 V, 100 C) and FF, each written with only its own corner loaded
+     - ``hoc_ss.lib``, ``hoc_ff.lib``
+     - Timing models of the ports, library ``hoc_ss`` at SS (0.63 V, 100 C) and library ``hoc_ff`` at FF (0.77 V, 0 C).
+     - ``make views``
    * - netlist
-     - hoc.v, hoc_power.v
-     - the routed netlist with scan chains and clock trees, without and with supply connections
+     - ``hoc.v``, ``hoc_power.v``
+     - The routed netlist with scan chains and clock trees. ``hoc.v`` leaves out the filler, decap and tap cells and the supply pins, and ``hoc_power.v`` holds every cell with its VDD and VSS connections.
+     - ``make views``
    * - SPEF
-     - hoc.spef
-     - the parasitics extracted from the routed block, one file for both corners
+     - ``hoc.spef``
+     - The parasitics extracted from the routed block.
+     - ``make views``
    * - SDC
-     - func.sdc, shift.sdc
-     - the constraints of the ``func`` and ``shift`` modes
+     - ``func.sdc``, ``shift.sdc``
+     - The constraints of the ``func`` and ``shift`` modes.
+     - ``make views``, from the constraints
 
-The Liberty arcs count from the block's clock pins and include the block's own clock insertion delay, so a setup arc can be negative.
-They are written from the constraints without the driving cells of the ports, and they include the 5% on-chip variation derates (10% on the macros).
-The kit's extraction rules have one model, so one SPEF serves both corners.
-The SDC files take their port budgets from the mean clock arrival with a helper procedure of the sign-off environment (``at_mean_arrival``), which the top level must provide or replace with the arrival that its own tree gives.
+GDS
+~~~
+
+The SRAM macros appear in the GDS as references to empty cells named ``fakeram_256x64`` and ``fakeregfile_64x64``, which must be replaced by the memory compiler's layouts when the top is merged.
+The kit's flow inserts no metal fill, so the GDS holds none.
+
+LEF
+~~~
+
+The signal pins lie on the edges and layers given under Pins, in the order given there.
+VDD and VSS have pins on their M8 and M9 straps, so the top can connect to the mesh on either layer.
+Every layer from M1 to M9 is blocked over the whole outline, and so are the threshold implant layers, so the top routes nothing across the block.
+
+Liberty
+~~~~~~~
+
+Each model is written in a session that has only its own corner's libraries loaded.
+A session with both corners loaded wrote slow-corner figures into the FF model.
+The arcs count from the clock pins and include the block's own clock insertion delay, so a setup arc can be negative.
+The ``axil_`` ports and ``cfg_rst_n`` are timed against ``cfg_clk``, the streams and ``rst_n`` against ``clk``, and each scan port against the clock of the register at its end of the chain.
+Every output has clock to output arcs, late and early.
+Every input that a cell reads has a setup and a hold arc, except ``scan_en``, which selects the mode and is held by case analysis in each mode, and the two resets, which have no hold arc because they are released through synchronizers.
+The inputs that no cell reads have no arcs.
+
+The models must be used with these caveats:
+
+- They are written from the constraints without the driving cells of the ports, because the model would otherwise count the clock port's driver into every arc.
+- Their delay arcs (clock to output and the clock tree paths) carry no on-chip variation derate, because the model writer leaves the derates of the constraints out of them. The top must derate these arcs as it derates its own cells (5% late and early). The setup and hold checks of the inputs and the minimum pulse widths do include the derates, and must not be derated again.
+- The SRAM macros have typical timing views only, which the constraints take with a 10% derate at every corner. Every port path starts or ends at a register, so no arc of the models passes through a macro.
+
+SPEF and SDC
+~~~~~~~~~~~~
+
+The ASAP7 extraction rules hold a single model, so one SPEF serves both corners.
+The SDC files count the port budgets from the mean clock arrival at the registers with a helper procedure of the sign-off environment (``at_mean_arrival``), which the top level must provide or replace with the arrival that its own tree gives.
+
+Read-back check
+~~~~~~~~~~~~~~~
+
+``make views-check`` reads the views back and fails on any of the following:
+
+- A port whose name or direction differs between ``hoc.v``, ``hoc.lef``, ``hoc.spef`` and both models, or between ``hoc.v`` and ``hoc_power.v`` apart from VDD and VSS.
+- A LEF pin off the edge, layer or order given under Pins, a configuration pin outside the west half of the north edge or a mask pin outside its east half.
+- A supply net without pins on both M8 and M9, a supply pin on another layer, or a layer from M1 to M9 that is not blocked over the whole outline.
+- A model whose nominal voltage or temperature is not that of its corner, an arc from the wrong clock pin, an input without its arcs beyond the exceptions above, or an output without clock to output arcs.
+- An output whose clock to output is not shorter at FF than at SS, late or early.
+- An output whose clock to output on the model differs by more than 2% from a flat timing of ``hoc.v``, ``hoc.spef`` and ``func.sdc`` at the same corner.
+- A sign-off run that is missing, that read another DEF or other ``func`` constraints than those of the handed-over layout, or whose setup slack at one of the ports ``comp_tvalid`` (east), ``isp_tready`` (west), ``mask_tvalid`` and ``axil_rvalid`` (north) and ``scan_out[0]`` (south) differs from the flat timing's by more than 2% of that port's arrival.
+
+For the comparison with the flat timing, the model is timed with the port environment and the derates of the constraints, as the top will time it.
+The sign-off reports give the setup slack of each output but not its arrival, because the latency of the reference register at the late derate is not among them, so the arrivals come from the flat timing and the sign-off run is matched on slack.
+The sign-off run is given as ``VIEWS_SIGNOFF`` and defaults to the closing run in build/signoff/whole.

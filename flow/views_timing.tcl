@@ -14,4 +14,6 @@ report_checks -path_delay min -format end -group_path_count 3
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# The writer takes the derates of the constraints into the setup and hold checks of the inputs but not
+# into the delay arcs, so the top derates the block's delay arcs as it derates its own cells.
 write_timing_model -library_name $::env(LIBRARY_NAME) $::env(LIBERTY_FILE)
