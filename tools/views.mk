@@ -4,11 +4,12 @@ VIEWS_GDS ?= build/hoc/final/hoc.gds
 # A database that is routed only globally has no metal to extract, so VIEWS_PARASITICS=estimate takes the
 # wires from the global routes instead.
 VIEWS_PARASITICS ?= extract
-VIEWS_DIR := build/hoc/views
+VIEWS_DIR ?= build/hoc/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_THREADS := 4
 VIEWS_PNR := /usr/local/bin/laypnr -exit -no_init -threads $(VIEWS_THREADS)
 VIEWS_OPENROAD = $(shell command -v openroad) -exit -no_init -no_splash -threads $(VIEWS_THREADS)
+VIEWS_STA = $(shell command -v sta) -no_splash -threads $(VIEWS_THREADS) -exit
 VIEWS_PLATFORM = $(FLOW_HOME)/platforms/asap7
 VIEWS_RULES = $(VIEWS_PLATFORM)/rcx_patterns.rules
 
@@ -86,9 +87,27 @@ $(VIEWS_DIR)/hoc.gds: views-force
 	@mkdir -p $(@D)
 	@cmp -s $(VIEWS_GDS) $@ || cp $(VIEWS_GDS) $@
 
-# the views read back in openroad
-views-check: $(filter-out %.gds,$(VIEWS))
+# flat timing of the handed-over netlist, parasitics and constraints, one corner a session
+$(VIEWS_WORK)/flat_%.txt: $(VIEWS_DIR)/hoc.v $(VIEWS_DIR)/hoc.spef $(VIEWS_DIR)/func.sdc $(VIEWS_WORK)/%.libs \
+		$(VIEWS_WORK)/flow/views_flat.tcl
+	LIB_FILES="$$(cat $(VIEWS_WORK)/$*.libs)" NETLIST=$(VIEWS_DIR)/hoc.v SPEF_FILE=$(VIEWS_DIR)/hoc.spef \
+		SDC_FILE=$(VIEWS_DIR)/func.sdc ARRIVALS=$@ \
+		$(VIEWS_STA) $(VIEWS_WORK)/flow/views_flat.tcl > $(VIEWS_WORK)/flat_$*.log 2>&1 \
+		|| { tail -20 $(VIEWS_WORK)/flat_$*.log; rm -f $@; exit 1; }
+
+# the views read back in openroad, against the flat timing and the closing sign-off run of the same layout
+VIEWS_SIGNOFF ?= build/signoff/whole
+VIEWS_DEF ?= build/hoc/final/hoc.def
+views_hash = $$(test -f $(1) && sha256sum $(1) | cut -c1-64)
+
+views-check: $(VIEWS) $(VIEWS_WORK)/flat_ss.txt $(VIEWS_WORK)/flat_ff.txt
 	LAYOUT_LEFS="$(LAYOUT_LEFS)" ABSTRACT_LEF=$(VIEWS_DIR)/hoc.lef NETLIST=$(VIEWS_DIR)/hoc.v \
-		SLOW_LIBERTY=$(VIEWS_DIR)/hoc_ss.lib FAST_LIBERTY=$(VIEWS_DIR)/hoc_ff.lib CHECK_DIR=$(VIEWS_WORK) \
+		POWER_NETLIST=$(VIEWS_DIR)/hoc_power.v SPEF_FILE=$(VIEWS_DIR)/hoc.spef SDC_FILE=$(VIEWS_DIR)/func.sdc \
+		SLOW_LIBERTY=$(VIEWS_DIR)/hoc_ss.lib FAST_LIBERTY=$(VIEWS_DIR)/hoc_ff.lib \
+		SLOW_DRIVER_LIB="$(filter %INVBUF_LVT_SS_nldm_220122.lib.gz,$(call views_libs,SS))" \
+		FAST_DRIVER_LIB="$(filter %INVBUF_LVT_FF_nldm_220122.lib.gz,$(call views_libs,FF))" \
+		SLOW_FLAT=$(VIEWS_WORK)/flat_ss.txt FAST_FLAT=$(VIEWS_WORK)/flat_ff.txt \
+		SIGNOFF_RUN=$(VIEWS_SIGNOFF) DEF_SHA256=$(call views_hash,$(VIEWS_DEF)) \
+		SDC_SHA256=$(call views_hash,$(VIEWS_DIR)/func.sdc) CHECK_DIR=$(VIEWS_WORK) \
 		$(VIEWS_OPENROAD) flow/views_check.tcl > $(VIEWS_WORK)/check.log 2>&1; status=$$?; \
 		grep -E '^(FIGURE|FAIL|VIEWS CHECK|Error)' $(VIEWS_WORK)/check.log; exit $$status
