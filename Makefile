@@ -108,7 +108,7 @@ project-checks:
 	checks/stage_slack.sh build/hoc/flow/reports/6_finish.rpt
 	$(MAKE) --no-print-directory final-layout-check
 	$(MAKE) --no-print-directory insertion-check INSERTION_DEF=build/hoc/final/hoc.def \
-		INSERTION_SPEF=build/hoc/flow/results/6_final.spef
+		INSERTION_SPEF=build/hoc/flow/results/6_final.spef LIMIT_PS=375
 	$(MAKE) --no-print-directory scan-check
 	$(MAKE) --no-print-directory neighbour-ports
 	$(MAKE) --no-print-directory xprop

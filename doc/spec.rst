@@ -837,9 +837,36 @@ Clock tree
 
 ``clk`` enters at the south centre and is built as a balanced tree from the die centre, with wire delay estimated on M5 and M6 and the SRAM clock pins in the same tree as the registers.
 The ISP and the display pipe balance their trees to 380 ps, and the port budgets are counted from the mean clock arrival at the registers, so a shorter tree in this block would make its port timing optimistic by the difference.
-The tree is therefore aimed just under the 380 ps cap, at 370 ps of insertion delay at SS to every register and macro clock pin.
-An ideal LVT tree over this die gives 325 to 360 ps, so the rest is added as delay near the root, and SLVT clock buffers are the fallback if the cap is exceeded.
-``cfg_clk`` enters on the north edge beside ``axil_`` and its tree is built to the same insertion delay, so the paths between the two clocks see only the difference of the trees.
+The tree is therefore aimed just under the 380 ps cap: the latest register or macro clock pin may reach 375 ps at SS on routed parasitics, and the mean comes as close to 380 ps as the spread allows.
+The tree builder balances the registers to a skew bound of 30 ps, which gives about 233 ps of its own at SS by the placement estimate.
+The rest is delay near the root, in buffers between the clock port and the tree, which move every sink alike.
+The default delay cell (BUFx4, about 26 ps) goes in while the estimated latest sink stays within 385 ps, and the last buffer is then set to whichever usable buffer cell of the library gives the largest step that still fits, so the last step is a few ps.
+Extraction reads the latest sink about 10 ps earlier than the placement estimate, so after routing the root buffers change threshold flavour (same footprint, no wire moved) until the latest sink is as close to 375 ps as those steps allow.
+Each SRAM clock pin is driven by a buffer of its own at the pin, fed from the tree net whose arrival puts the pin about 15 ps ahead of the registers' mean.
+The lead is on purpose: the SRAM models need 50 ps of hold on every input at every corner, and with the macros clocked after the registers their inputs carried 872 hold buffers, while those inputs have 69 ps of setup to spare at SS and the read paths gain the lead.
+The routed figures at SS of flow run 9 in runs/clock_tree_second.rst are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - earliest
+     - latest
+     - mean
+   * - ``clk`` registers (21,673 clock pins)
+     - 342.2 ps
+     - 371.4 ps
+     - 356.0 ps
+   * - SRAM clock pins (17)
+     - 331.6 ps
+     - 356.3 ps
+     - 340.7 ps
+   * - ``cfg_clk`` registers
+     - 351.8 ps
+     - 356.9 ps
+     - 354.1 ps
+
+``cfg_clk`` enters on the north edge beside ``axil_``, and its root delay is set so that its mean equals the mean of ``clk``, because the settings cross from its registers to the core's and any difference of the two trees there is made up with hold buffers.
 
 Slice placement
 ---------------

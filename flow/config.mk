@@ -61,11 +61,16 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_7
 export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_DELAY_CELL = BUFx4_ASAP7_75t_L
 export TREE_MACRO_CELL = BUFx12f_ASAP7_75t_L
-# Mean latency by the placement estimate, never exceeded, in steps of one root buffer (about 26 ps).
-# Routed, the registers' mean reads 9 ps under this estimate and the latest register 22 ps over the
-# mean, so 355 gives clk a fifth root buffer, a routed mean near 344 ps and the latest register near
-# 366 ps, closer to the neighbours' 380 ps without reaching it. cfg_clk keeps its nine.
-export TREE_INSERTION_TARGET = 355
+# macro clock feeds: the farthest tree buffer that may feed a macro pin (um), how far ahead of the
+# registers' mean the macros are clocked (ps, at SS by the placement estimate), and the window (ps) that
+# the feed's arrival must fall in
+export TREE_MACRO_REACH = 60
+export TREE_MACRO_LEAD = 20
+export TREE_MACRO_WINDOW = 6
+# Latest register or macro clock pin by the placement estimate, never exceeded. Routed and extracted, the
+# latest sink reads about 15 ps earlier than this estimate, and the routed repair then trims the root
+# delay to TREE_ROUTED_LATEST, so the estimate is aimed past that figure.
+export TREE_LATEST_TARGET = 385
 # Margins for the repair after the tree, under names of their own, because the floorplan step's repair
 # reads the flow's SETUP_SLACK_MARGIN and would change the placement.
 export TREE_SETUP_MARGIN = 10
@@ -78,6 +83,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/flow/grt.tcl
 export PRE_FILLCELL_TCL = $(DESIGN_HOME)/flow/eco.tcl
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
+# latest register or macro clock pin at SS on extracted parasitics, which the root delay is trimmed to
+export TREE_ROUTED_LATEST = 375
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(DESIGN_HOME)/flow/final.tcl

@@ -8,65 +8,6 @@ proc output_of {object} {
   return NULL
 }
 
-# leaves of the register tree
-# Nets reached from the clock port through the tree's buffers, not through the clock gates, that drive
-# register clock pins directly.
-proc tree_leaves {clock_name} {
-  set block [ord::get_db_block]
-  set leaves {}
-  set queue [list [$block findNet $clock_name]]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      set name [[[$iterm getInst] getMaster] getName]
-      if {[string match BUF* $name]} {
-        lappend queue [[output_of [$iterm getInst]] getNet]
-      } elseif {[string match *DF* $name]} {
-        incr registers
-      }
-    }
-    if {$registers} { lappend leaves $net }
-  }
-  return $leaves
-}
-
-# macro clock pins onto the register tree
-# Each pin gets a buffer of its own on the net that feeds its nearest leaf buffer, so that it sits at the
-# depth of the registers around it. A macro clock pin loads as much as a leaf net (about 25 fF), hence
-# the strong cell.
-set leaves {}
-foreach pin $::tree_macro_pins {
-  lassign $pin inst_name term_name clock_name
-  if {![dict exists $leaves $clock_name]} {
-    dict set leaves $clock_name [tree_leaves $clock_name]
-  }
-  set iterm [[$block findInst $inst_name] findITerm $term_name]
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest NULL
-  set nearest_distance inf
-  foreach net [dict get $leaves $clock_name] {
-    set leaf [[output_of $net] getInst]
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $nearest_distance} {
-      set nearest $leaf
-      set nearest_distance $distance
-    }
-  }
-  set feed [[$nearest findITerm A] getNet]
-  $iterm connect $feed
-  set name [regsub -all {[^A-Za-z0-9]+} $inst_name/$term_name _]
-  insert_buffer -buffer_cell $::env(TREE_MACRO_CELL) -load_pins [get_pins [string map {\\ \\\\} $inst_name]/$term_name] \
-    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-    -buffer_name clock_$name -net_name clock_$name
-  utl::info FLW 911 [format "%s/%s clocked from %s, its leaf %.1f um away" $inst_name $term_name [$feed getName] \
-    [expr {$nearest_distance / double($micron)}]]
-}
-
 # constraints again, with propagated clocks
 set ::clock_tree_built 1
 read_sdc $::env(TREE_SDC_FILE)
@@ -81,48 +22,187 @@ proc mid_latency {pin clock_name} {
   return {}
 }
 
-proc mean_latency {clock_name} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock_name -clock_pins] {
-    set latency [mid_latency $pin $clock_name]
-    if {$latency ne ""} {
-      set total [expr {$total + $latency}]
-      incr count
+proc pin_of {inst_name term_name} {
+  get_pins [string map {\\ \\\\} $inst_name]/$term_name
+}
+
+# buffers of the register tree, reached from the clock port through buffers alone
+proc tree_buffers {clock_name} {
+  set block [ord::get_db_block]
+  set buffers {}
+  set queue [list [$block findNet $clock_name]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+      lappend buffers [$iterm getInst]
+      lappend queue [[output_of [$iterm getInst]] getNet]
     }
   }
-  expr {$total / $count}
+  return $buffers
+}
+
+# macro clock pins onto the register tree
+# Each pin gets a buffer of its own at the pin, fed from the input net of the nearest tree buffer whose
+# input arrives within TREE_MACRO_WINDOW of its aim: the registers' mean, less TREE_MACRO_LEAD, less the
+# macro buffer's own stage. The lead is there because the SRAMs' inputs need 50 ps of hold at every
+# corner, and 872 hold buffers sat on their pins with the macros clocked after the registers; their
+# inputs have 69 ps of setup to spare at SS, and their read paths gain. The buffer stands at the pin
+# because the pin loads 25 fF, as much as a leaf net, and a long wire before it costs far less than one
+# after it. A feed net takes the pins of one macro at most, since three SRAMs on one net made that
+# branch 20 ps later.
+set reach [expr {$::env(TREE_MACRO_REACH) * $micron}]
+set feeds {}
+set used_feeds {}
+set fed {}
+set stages {}
+foreach pin $::tree_macro_pins {
+  lassign $pin inst_name term_name clock_name
+  if {![dict exists $feeds $clock_name]} {
+    set latencies [lmap register [all_registers -clock $clock_name -clock_pins] { mid_latency $register $clock_name }]
+    set latencies [lsearch -all -inline -not -exact $latencies {}]
+    dict set register_mean $clock_name [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    dict set feeds $clock_name {}
+    foreach buffer [tree_buffers $clock_name] {
+      dict set feeds $clock_name $buffer [mid_latency [pin_of [$buffer getName] A] $clock_name]
+    }
+  }
+  set stage [expr {[llength $stages] ? [tcl::mathop::+ {*}$stages] / [llength $stages] : 20.0}]
+  set goal [expr {[dict get $register_mean $clock_name] - $::env(TREE_MACRO_LEAD) - $stage}]
+  set iterm [[$block findInst $inst_name] findITerm $term_name]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  set chosen NULL
+  set chosen_error inf
+  set chosen_distance inf
+  dict for {buffer input} [dict get $feeds $clock_name] {
+    if {$input eq ""} continue
+    set feed [[$buffer findITerm A] getNet]
+    if {[$feed getName] in $used_feeds && ![dict exists $fed $inst_name [$feed getName]]} continue
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    if {$distance > $reach && $chosen ne "NULL"} continue
+    set error [expr {(abs($input - $goal) > $::env(TREE_MACRO_WINDOW) ? $reach : 0) + $distance}]
+    if {$error < $chosen_error} {
+      set chosen $buffer
+      set chosen_input $input
+      set chosen_error $error
+      set chosen_distance $distance
+    }
+  }
+  set feed [[$chosen findITerm A] getNet]
+  lappend used_feeds [$feed getName]
+  dict set fed $inst_name [$feed getName] 1
+  $iterm connect $feed
+  set name [regsub -all {[^A-Za-z0-9]+} $inst_name/$term_name _]
+  insert_buffer -buffer_cell $::env(TREE_MACRO_CELL) -load_pins [pin_of $inst_name $term_name] \
+    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+    -buffer_name clock_$name -net_name clock_$name
+  estimate_parasitics -placement
+  set latency [mid_latency [pin_of $inst_name $term_name] $clock_name]
+  lappend stages [expr {$latency - $chosen_input}]
+  utl::info FLW 911 [format "%s/%s clocked from %s, %.1f um away: %.1f ps, registers' mean %.1f ps" \
+    $inst_name $term_name [$feed getName] [expr {$chosen_distance / double($micron)}] $latency \
+    [dict get $register_mean $clock_name]]
+}
+
+# register and macro clock pins of a clock
+proc clock_sinks {clock_name} {
+  set sinks [all_registers -clock $clock_name -clock_pins]
+  foreach pin $::tree_macro_pins {
+    lassign $pin inst_name term_name pin_clock
+    if {$pin_clock eq $clock_name} {
+      lappend sinks [get_pins [string map {\\ \\\\} $inst_name]/$term_name]
+    }
+  }
+  return $sinks
+}
+
+proc root_latency {} {
+  estimate_parasitics -placement
+  mid_latency $::root_pin $::clock_name
 }
 
 # delay at the root, up to the insertion of the neighbours' trees
 # Buffers go between the clock port and the tree's root, so every sink moves by the same amount. They are
-# kept out of repair, which would otherwise take them out again as a setup gain.
-set target $::env(TREE_INSERTION_TARGET)
-foreach clock_name {clk cfg_clk} {
+# kept out of repair, which would otherwise take them out again as a setup gain. The latest sink by this
+# estimate must stay within TREE_LATEST_TARGET: the default delay cell goes in while it fits, and the
+# last buffer is then tried as each buffer cell that may be used, so the last step can be a few ps.
+# cfg_clk is aimed at the mean of clk instead, because the settings cross from its registers to the
+# core's, and any difference of the two trees there is made up with hold buffers.
+set candidates {}
+foreach cell [get_lib_cells */BUF*] {
+  set name [get_name $cell]
+  if {[lsearch -exact $candidates $name] >= 0} continue
+  if {[llength [lmap pattern $::env(DONT_USE_CELLS) { expr {[string match $pattern $name] ? 1 : [continue]} }]]} continue
+  lappend candidates $name
+}
+
+foreach ::clock_name {clk cfg_clk} {
+  set clock_name $::clock_name
   set net [$block findNet $clock_name]
   set root [lindex [lmap iterm [$net getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }] 0]
-  set root_pin [get_pins [string map {\\ \\\\} [[$root getInst] getName]]/[[$root getMTerm] getName]]
+  set ::root_pin [get_pins [string map {\\ \\\\} [[$root getInst] getName]]/[[$root getMTerm] getName]]
   lassign [[$root getInst] getLocation] x y
   set location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
-  set tree [mean_latency $clock_name]
-  set start [mid_latency $root_pin $clock_name]
-  set mean $tree
-  set added 0
-  # a root buffer adds about 24 ps; no buffer goes in that would take the mean past the target
-  set step 24.0
-  while {$mean + $step <= $target} {
+
+  set latencies {}
+  foreach pin [clock_sinks $clock_name] {
+    set latency [mid_latency $pin $clock_name]
+    if {$latency ne ""} { dict set latencies [get_full_name $pin] $latency }
+  }
+  set latest_sink [lindex [lsort -real -stride 2 -index 1 -decreasing $latencies] 0]
+  set tree_latest [dict get $latencies $latest_sink]
+  set tree_mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+  if {$clock_name eq "clk"} {
+    set reference $tree_latest
+    set target $::env(TREE_LATEST_TARGET)
+  } else {
+    set reference $tree_mean
+    set target [expr {min($clk_mean, $::env(TREE_LATEST_TARGET) - $tree_latest + $tree_mean)}]
+  }
+  set start [mid_latency $::root_pin $clock_name]
+  set shift 0.0
+  set step 25.0
+  set cells {}
+  while {$reference + $shift + $step <= $target && [llength $cells] < 40} {
     set buffer [insert_buffer -buffer_cell $::env(TREE_DELAY_CELL) -net $clock_name -location $location \
       -buffer_name clock_delay_$clock_name -net_name clock_delay_$clock_name]
     set_dont_touch $buffer
-    estimate_parasitics -placement
-    set now [mid_latency $root_pin $clock_name]
-    set step [expr {($now - $start) / [incr added]}]
-    set mean [expr {$tree + $now - $start}]
-    if {$added >= 40} break
+    lappend cells $::env(TREE_DELAY_CELL)
+    set now [expr {[root_latency] - $start}]
+    set step [expr {$now - $shift}]
+    set shift $now
   }
-  utl::info FLW 912 [format "%s: tree %.1f ps, %d delay buffers at the root, mean latency %.1f ps at SS" \
-    $clock_name $tree $added $mean]
+
+  # last step: the last buffer becomes the cell with the largest step that fits
+  if {[llength $cells]} {
+    set best [lindex $cells end]
+    set best_shift $shift
+    unset_dont_touch $buffer
+    foreach cell $candidates {
+      replace_cell $buffer $cell
+      set now [expr {[root_latency] - $start}]
+      if {$reference + $now <= $target && $now > $best_shift} {
+        set best $cell
+        set best_shift $now
+      }
+    }
+    replace_cell $buffer $best
+    set_dont_touch $buffer
+    lset cells end $best
+    set shift [expr {[root_latency] - $start}]
+  }
+  utl::info FLW 912 [format "%s: tree mean %.1f ps, latest %.1f ps (%s); root delay %.1f ps in %d buffers (%s); mean %.1f ps, latest %.1f ps at SS" \
+    $clock_name $tree_mean $tree_latest $latest_sink $shift [llength $cells] [join $cells " "] \
+    [expr {$tree_mean + $shift}] [expr {$tree_latest + $shift}]]
+  if {$clock_name eq "clk"} {
+    set clk_mean [expr {$tree_mean + $shift}]
+  }
 }
+estimate_parasitics -placement
 
 report_clock_latency -scenes slow -digits 1
 report_checks -path_delay max -scenes slow -format end -group_path_count 1
