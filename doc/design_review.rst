@@ -111,5 +111,6 @@ Weaknesses that remain
 
 - The ring rule of R18 assumes that the pixels beyond a tile edge change as much as the edge pixel beside them. Where a hand edge moves almost along a tile border, the reference model gives a step of up to 150 in the feathered mask across the border, against at most 17 inside a tile. The seam case therefore draws its second pair with an edge that crosses the border at an angle (step at most 5).
 - The fix of R17 holds ``pass_tready`` and ``virt_tready`` low for about 3 cycles at each tile boundary at the display's average rate, and for 66 cycles at one beat a cycle, while the line buffer takes the next tile's first rows. The latency of every beat stays 6 cycles.
-- The port timing run of R13 (``make neighbour-ports``) on the routed layout of runs/route_first.rst, with the neighbours' clock at 380 ps at SS and scaled at FF, passes seven of its eight figures. ``mask_tready`` misses setup at SS by 13.54 ps at the enable of the mask output stage's clock gate, which is clocked 67 ps before the registers' mean of 327 ps. The routed tree stays about 50 ps under the neighbours' arrival, because the cap of 380 ps must also hold for the latest register, 24 ps after the mean.
-- Three mutants survive the bench. Two change nothing at any port at COLUMNS 8. The third (a stuck edge-row condition in the mask post-processor) moves the end of some edge tiles by 1 to 4 cycles, which no document specifies.
+- Two mutants survive the bench (runs/mutants_second.rst). Mutant 17 changes the ring row that E row 17 would take when the ring base is odd, and the base is always 0 or 2, so no port can see it. Mutant 21 changes the requantizer's word queue at entry 0, which at 8 columns is always rewritten before it is read; the bench's run at COLUMNS 3 fails with it, but the sign-off command builds its mutants at the design's own 8 columns, so it still counts as a survivor.
+- Most hold buffers (4,320 of 6,077 in runs/clock_tree_second.rst) sit on scan shift hops between chain neighbours on different branches of the clock tree, where the derate on the unshared clock paths asks about 24 ps of hold. Stitching the chains by clock leaf after the tree is built would remove most of them.
+- The static IR drop stays under 3% at every activity estimated to be reachable (runs/ir_drop.rst), with the least margin beside the mask store in the north-east corner, east of the last VDD strap on M9.
