@@ -1,6 +1,9 @@
 # Synthesis with gatesyn into build/hoc/synth: hoc.v, units.txt (cells and area by unit), flavours.txt
 # (cells by threshold), area.txt and the timing estimate.
 COLUMNS ?= 8
+# the synthesis script finds the kit through FLOW_HOME
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 SYNTH_DIR := build/hoc/synth
 SYNTH_RTL := rtl/hoc_pkg.sv $(filter-out rtl/hoc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
