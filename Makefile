@@ -136,8 +136,8 @@ $(CI_STATUS)/%:
 # inputs
 $(call ci_status,place equiv): $(call ci_status,synth)
 $(call ci_status,early layout cts): $(call ci_status,place)
-$(call ci_status,slack insertion route): $(call ci_status,cts)
-$(call ci_status,route-drc final-slack timing final-layout neighbour scan equiv-routed): $(call ci_status,route)
+$(call ci_status,slack route): $(call ci_status,cts)
+$(call ci_status,insertion route-drc final-slack timing final-layout neighbour scan equiv-routed): $(call ci_status,route)
 $(call ci_status,views): $(call ci_status,timing)
 
 # sources lane: model cases lint xprop function
@@ -177,13 +177,14 @@ ci-early:
 		--out build/signoff/ci-early
 ci-layout:
 	@scripts/ci_step.sh layout $(MAKE) --no-print-directory layout-check
-# the tree's DEF is written on the flow's threads here, so that insertion beside route needs one
 ci-cts:
-	@scripts/ci_step.sh cts $(MAKE) --no-print-directory cts grt build/hoc/flow/cts.def
+	@scripts/ci_step.sh cts $(MAKE) --no-print-directory cts grt
 ci-slack:
 	@scripts/ci_step.sh slack checks/stage_slack.sh build/hoc/flow/reports/5_global_route.rpt
+# on routed parasitics, where the tree is aimed: the placement estimate reads the latest sink later
 ci-insertion:
-	@scripts/ci_step.sh insertion $(MAKE) --no-print-directory insertion-check
+	@scripts/ci_step.sh insertion $(MAKE) --no-print-directory insertion-check INSERTION_DEF=build/hoc/final/hoc.def \
+		INSERTION_SPEF=build/hoc/flow/results/6_final.spef LIMIT_PS=375
 ci-route:
 	@scripts/ci_step.sh route $(MAKE) --no-print-directory final
 ci-route-drc:

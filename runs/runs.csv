@@ -7,3 +7,7 @@ route_first,2026-12-23,78fc6e1,whole sign-off,23.3,0,6.5,0,0,79512,14033,"first 
 route_grid,2026-12-23,5d96ee1,final,10.7,0,5.65,0,0,77086,,"flow run 9 with M7 grid straps and the blender fix: flow's extraction setup +10.7 ps, hold +5.65 ps, no routed repair needed; insertion at SS on routed parasitics clk 311.8 to 350.8 ps (mean 327.3), cfg_clk 316.4 to 325.0; SLVT 12.81%; neighbour port run: mask_tready -13.54 ps at SS"
 signoff_first,2026-12-23,9b1fd3e,whole sign-off,17.5,0,5.5,0,0,77086,13981,"28 checks passed, record failed on its stale pending row; IR 1.65%; power 146.5 mW; coverage 100%/99.8%; mutants 27/30, 20/20; drc on 77 of 384 windows"
 signoff_pass,2026-12-23,dad0af6,whole sign-off,17.5,0,5.5,0,0,77086,13981,"SIGNOFF PASS: 29 passed, 5 not applicable; figures within 2% of runs/signoff.csv; CI in a clean clone 21 of 21 steps in 43.5 min"
+mutants_second,2026-12-23,6a770fc,function,,,,,,,,"cycle count of every tile kind checked in the bench, mixed case at COLUMNS 3 and 9: 28 of 30 mutants caught, 20 of 20 in control logic; lines 100%, branches 99.8% with no exclusions"
+ir_drop,2026-12-23,dad0af6,analysis,,,,,,,,"flow 5.58% at 297 mW and SS against sign-off 1.65% at 146.5 mW and TT: supply and corner x1.23, activity x1.94, router's analysis with both corners x1.4; 2.24% of 0.7 V at the highest activity estimated to be reachable (245 mW)"
+views_second,2026-12-23,82105e5,views,,,,,,,,"views check over netlists, LEF, SPEF and both Liberty views, pins by edge and order, every output within 2% of flat timing, named ports within 2% of the sign-off run; seen to fail on a moved pin and altered arcs"
+clock_tree_second,2026-12-23,ca58f57,final,12.6,0,6.7,0,0,,,"flow run 9: clk registers 342.2 to 371.4 ps at SS (mean 356.0), SRAMs 15 ps ahead, cfg_clk 351.8 to 356.9; all eight neighbour port figures pass (input setup +11.86 ps); 6,077 hold buffers (445.5 um2), 423 on SRAM inputs"
