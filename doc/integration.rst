@@ -6,6 +6,13 @@ It takes the ISP's tile stream on its west edge, the passthrough and virtual pix
 Software configures it through an AXI4-Lite slave on the north edge.
 The ports and registers are specified in the interface document, and the function in the specification.
 
+Outline
+-------
+
+The block is a rectangle of 231.12 x 155.52 um (die), with a core of 226.8 x 151.2 um placed 2.16 um in from each edge for the pins.
+The outline was fixed at RTL freeze and holds 14 SRAM macros: eight feature banks along the south edge, three weight banks and the three register files of the mask post-processor along the north edge.
+The block routes signals on M2 to M7 and carries its supply mesh on M7 to M9, and its abstract blocks every layer from M1 to M9 over the whole outline, so the top level routes no signal across it.
+
 Pins
 ----
 
@@ -42,7 +49,7 @@ The east edge is the integration agreement with the display pipe and must not ch
 
 Pins on the west and east edges are on M4 and those on the north and south edges on M5.
 The ``isp_`` pins and the south pins are centred on their edge at a pitch of 0.48 um. The other groups are spread over the parts of their edge that the macros leave free, at a pitch of up to 0.96 um, so the east pins lie between the feature bank in the south-east corner and the register files in the north-east corner.
-The supply pins are on the M9 straps of the power mesh.
+The supply pins are the M8 and M9 straps of the power mesh (VDD and VSS), which the top level's grid joins from above.
 
 Clocks
 ------
@@ -51,15 +58,35 @@ Clocks
 ``cfg_clk`` is ``clk`` divided by two outside the block, from the same source, with its rising edges aligned with those of ``clk`` at the block's pins.
 The block times every path between the two clocks at one core period, so any skew between them at the pins counts against those paths and must be kept small.
 
-The ISP and the display pipe balance their clock trees to 380 ps of insertion delay at SS.
-This block's trees are aimed just under the same 380 ps cap. Routed, the ``clk`` registers reach a mean of about 327 ps at SS, so the block's registers see the clock about 50 ps before the neighbours' registers do (runs/route_first.rst).
-The top-level tree must deliver ``clk`` to this block's pin with the same latency as to the neighbours' clock pins, and ``cfg_clk`` with the same latency as ``clk``.
+The ISP and the display pipe balance their clock trees to 380 ps of insertion delay at SS, and this block's trees are aimed just under that cap.
+The insertion delays from the clock pins, on the routed parasitics of flow run 9 (runs/clock_tree_second.rst), are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - SS (0.63 V, 100 C)
+     - FF (0.77 V, 0 C)
+   * - ``clk`` registers, range
+     - 342.2 to 371.4 ps
+     - 203.5 to 220.0 ps
+   * - ``clk`` registers, mean
+     - 356.0 ps
+     - 210.8 ps
+   * - SRAM clock pins, range (clocked ahead on purpose)
+     - 331.6 to 356.3 ps
+     - 196.9 to 210.5 ps
+   * - ``cfg_clk`` registers, range and mean
+     - 351.8 to 356.9 ps, mean 354.1 ps
+     - not measured separately
+
+The block's registers therefore see ``clk`` about 24 ps before the neighbours' registers at SS.
+The top level must deliver ``clk`` to this block's pin with the same latency as to the neighbours' clock pins, and ``cfg_clk`` with the same latency as ``clk``, and balance its tree to the block's mean of 356 ps (SS) rather than to the neighbours' 380 ps where it can.
 
 Port timing
 -----------
 
-Every port output comes straight from a flip-flop, and every port input goes straight into one, except the ``tready`` inputs of the output streams, which also reach the enable of the output stage's clock gate through a few gates.
-That clock gate is clocked about 65 ps before the registers' mean, and its enable has the tightest input path: timed against the neighbours' clock at 380 ps, ``mask_tready`` misses setup at SS by 13.5 ps.
+Every port output comes straight from a flip-flop, and every port input goes into flip-flops through logic in the block that reaches no clock gate's enable, so the gates' early clock takes nothing from a port budget.
 The budgets below are the share of the period outside the block, counted from the mean clock arrival at the registers, and the neighbours must deliver within them.
 The driving cell and load assumed on every port are given in the specification, section Port environment.
 
@@ -86,6 +113,27 @@ The driving cell and load assumed on every port are given in the specification, 
      - ``cfg_clk``
      - 610
      - 746
+
+Timed against the neighbours' clock edge at 380 ps at SS, and at the same edge scaled as this tree scales at FF (``make neighbour-ports``, flow run 9), the stream ports leave these slacks of their inside share:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - SS
+     - FF
+   * - input setup
+     - +11.9 ps
+     - +152.2 ps
+   * - input hold
+     - +97.7 ps
+     - +44.4 ps
+   * - output setup
+     - +86.5 ps
+     - +198.1 ps
+   * - output hold
+     - +44.8 ps
+     - +17.2 ps
 
 Resets
 ------
@@ -123,6 +171,14 @@ The bring-up sequence is:
 
 Until ENABLE is set the block composites every pixel tile with a zero mask, so the display receives the virtual content unchanged.
 
+Scan
+----
+
+The block holds 16 scan chains of 1,373 to 1,374 flip-flops (21,983 in all, runs/signoff_closing.rst), from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the south edge, with ``scan_en`` selecting shift.
+The chains invert, because the kit's scan flip-flop has only an inverted output, and chain 0 passes from the ``cfg_clk`` registers to the ``clk`` registers through a lockup latch.
+Shift is timed at 100 MHz (a 10 ns period on both clocks) with every port driven and strobed within 3 ns, and ``scan_en`` must stay low in functional operation.
+The order of each chain is in build/hoc/flow/reports/scan_chains.txt of a flow run; no ATPG patterns come with this release.
+
 Rates
 -----
 
@@ -155,9 +211,14 @@ Holding ``comp_tready`` low stops the pixel streams, and holding ``mask_tready``
 Power
 -----
 
-The block has one supply (VDD, 0.63 V at SS, and VSS), whose pins are the M9 straps of its mesh at a pitch of 21.6 um.
-Its grid keeps the static drop within 3% on each rail, measured from its own supply pins, with 3 mW for each ``fakeram_256x64`` and 1.5 mW for each ``fakeregfile_64x64``.
-The drop of the top-level grid up to these pins adds to it, and must fit the part of the chip's budget that the top level keeps.
+The block has one supply, VDD (0.7 V nominal, 0.63 V at SS) and VSS, whose pins are the M8 straps (5.4 um pitch) and the M9 straps (21.6 um pitch) of its mesh.
+At the workload (bench run +test=workload, TT) it draws 146.2 mW, of which 106.8 mW is in the 14 SRAMs and 11.8 mW in the clock tree (runs/signoff_closing.rst).
+The SRAMs' power is their Liberty power plus 3 mW for each ``fakeram_256x64`` and 1.5 mW for each ``fakeregfile_64x64``, both estimates.
+
+Measured from its own M9 pins, with every pin held at the supply along its whole length, the static drop at the workload is 11.5 mV on VDD (1.64% of 0.7 V, runs/signoff_closing.rst).
+At the highest activity that the block is estimated to reach (about 245 mW, with the array busy in every cycle on random data and the pixel streams at one beat a cycle), the drop on the layout of dad0af6 was 15.7 mV, 2.24% of 0.7 V, or 2.77% of 0.63 V at the same power (runs/ir_drop.rst), beside the mask store in the north-east corner.
+Of a 3% budget the block therefore uses up to 2.24% at 0.7 V, and the top-level grid keeps 0.76% (5.3 mV) up to the block's pins; at 0.63 V it keeps only 0.23% (1.5 mV).
+These shares hold only if the top level joins every M9 strap of both nets along its length; a feed at a few points or at a bump pitch was not analysed.
 
 Hand-off views
 --------------
@@ -250,3 +311,11 @@ Read-back check
 For the comparison with the flat timing, the model is timed with the port environment and the derates of the constraints, as the top will time it.
 The sign-off reports give the setup slack of each output but not its arrival, because the latency of the reference register at the late derate is not among them, so the arrivals come from the flat timing and the sign-off run is matched on slack.
 The sign-off run is given as ``VIEWS_SIGNOFF`` and defaults to the closing run in build/signoff/whole.
+
+Weaknesses that remain
+----------------------
+
+- At each tile boundary ``pass_tready`` and ``virt_tready`` are low for about 3 cycles at the display's average rate, and for 66 cycles at one beat a cycle, while the line buffer takes the next tile's first rows. The latency of every beat stays 6 cycles.
+- Where a hand edge runs almost along a tile border, the feathered mask can step by up to 150 across the border, against at most 17 inside a tile, because the ring values beyond a tile edge follow the edge pixel beside them.
+- The SRAM timing is typical-only with a 10% derate, and one SPEF serves both corners.
+- Most of the block's 6,077 hold buffers sit on scan shift hops between chain neighbours on different branches of the clock tree (runs/clock_tree_second.rst).
