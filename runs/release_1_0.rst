@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit fc2ea61, tagged ``v1.0``.
+Release 1.0 is commit fc2ea61. The repository carries no tag for it, so releases are named by their commit.
 Its design, flow and constraint files are those of c2700c4, on which the closing ``make signoff`` ran (runs/signoff_closing.rst); the commits between change only CI's insertion step, records and documents.
 
 Release run
