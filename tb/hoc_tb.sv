@@ -1421,7 +1421,8 @@ module hoc_tb;
         level = kind == 2 || (kind == 1 && word[0]);
         case (which)
           0: if (comp_ready_mode != 0) comp_tready <= level && !hold_ready_low;
-          1: if (mask_ready_mode != 0) mask_tready <= level && !hold_ready_low;
+          // every mask beat waits a cycle, so that each tile has beats held with tready low
+          1: if (mask_ready_mode != 0) mask_tready <= level && !hold_ready_low && mask_tvalid === 1'b1 && !port_mask_tready;
           default: if (response_ready_mode != 0) begin
             axil_bready <= level;
             axil_rready <= kind == 2 || (kind == 1 && word[1]);
