@@ -2232,14 +2232,35 @@ module hoc_tb;
     while (mask_tiles_done < 2) @(posedge clk);
     push_pixel_tile(8'h01);
     expect_tile(8'h01, 2);
-    wait_outputs(2, 3);
+
+    // Pixel tile 0x03 discards mask 0x02 in the cycle in which an idle display would start it, which comes
+    // 3 cycles after the start beats are offered, and then pairs with mask 0x03.
+    while (isp_jobs_done < 5) @(posedge clk);
+    isp_gap = 1;
+    tag_content[8'h02] = 3;
+    tag_content[8'h03] = 0;
+    isp_queue.push_back(isp_job(3, 8'h02));
+    isp_queue.push_back(isp_job(0, 8'h03));
+    mask_order.push_back(8'h02);
+    mask_order.push_back(8'h03);
+    expect_tile(8'h03, 0);
+    while (mask_first_at[8'h02] < 0) @(posedge clk);
+    job = pixel_tile(8'h03);
+    job.present_at = mask_first_at[8'h02] + display_cycles(case_edges(3)) - 16 - (PIXEL_BEATS - 1) - 3;
+    pass_queue.push_back(job);
+    virt_queue.push_back(job);
+    wait_outputs(3, 5);
     repeat (50) @(posedge clk);
-    if (pixel_jobs_done[0] != 4 || pixel_jobs_done[1] != 4) begin
-      fail($sformatf("pixel sources sent %0d pass and %0d virt tiles, expected 3 each", pixel_jobs_done[0] - 1,
+    if (pass_offer_at[8'h03] != job.present_at || virt_offer_at[8'h03] != job.present_at) begin
+      fail($sformatf("pixel tile 0x03 offered at cycles %0d and %0d, not %0d", pass_offer_at[8'h03], virt_offer_at[8'h03],
+                     job.present_at));
+    end
+    if (pixel_jobs_done[0] != 5 || pixel_jobs_done[1] != 5) begin
+      fail($sformatf("pixel sources sent %0d pass and %0d virt tiles, expected 4 each", pixel_jobs_done[0] - 1,
                      pixel_jobs_done[1] - 1));
     end
-    reg_check(ADDR_MISMATCH, stray_mismatch + 5);
-    reg_check(ADDR_TILES, 32'd3);
+    reg_check(ADDR_MISMATCH, stray_mismatch + 6);
+    reg_check(ADDR_TILES, 32'd5);
   endtask
 
   task automatic run_disable();
