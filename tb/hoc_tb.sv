@@ -988,6 +988,7 @@ module hoc_tb;
     int beats;
     int stray;
     int present_at;
+    int late;
   } pixel_job_t;
 
   pixel_job_t pass_queue [$];
@@ -997,6 +998,11 @@ module hoc_tb;
   int pixel_index [2] = '{0, 0};
   int pixel_credit [2] = '{0, 0};
   int pixel_jobs_done [2] = '{0, 0};
+  int pixel_release [2] = '{0, 0};
+  int pixel_taken_at [2] = '{-1, -1};
+  int pixel_ended_at [2] = '{-1, -1};
+  logic [7:0] pixel_ended_tag [2] = '{8'h00, 8'h00};
+  logic late_reported = 1'b0;
   int pixel_rate_add = 1;
   int pixel_rate_cost = 1;
   int pixel_stall_cycles = 0;
@@ -1009,6 +1015,7 @@ module hoc_tb;
     job.beats = PIXEL_BEATS;
     job.stray = 0;
     job.present_at = 0;
+    job.late = 0;
     return job;
   endfunction
 
@@ -1069,9 +1076,13 @@ module hoc_tb;
     transferred = valid && ready && pixel_active[s];
     if (transferred) begin
       pixel_index[s]++;
+      pixel_taken_at[s] = cycle;
+      if (pixel_index[s] == pixel_job[s].beats - 1) pixel_release[s] = cycle + pixel_job[s].late;
       if (pixel_index[s] == pixel_job[s].beats) begin
         pixel_active[s] = 1'b0;
         pixel_jobs_done[s]++;
+        pixel_ended_at[s] = cycle;
+        pixel_ended_tag[s] = pixel_job[s].tag;
       end
       if (s == 0) pass_tvalid <= 1'b0;
       else virt_tvalid <= 1'b0;
@@ -1084,9 +1095,13 @@ module hoc_tb;
         pixel_queue_pop(s);
         pixel_active[s] = 1'b1;
         pixel_index[s] = -pixel_job[s].stray;
+        pixel_release[s] = 0;
         if (pixel_job[s].present_at != 0) pixel_credit[s] = pixel_rate_cost;
+        if (pixel_job[s].late != 0) late_reported = 1'b0;
       end
-      if (pixel_active[s] && pixel_credit[s] >= pixel_rate_cost) begin
+      // a held-back last beat breaks the display count of its tile
+      if (pixel_active[s] && cycle < pixel_release[s]) pixel_slow_at = cycle;
+      if (pixel_active[s] && pixel_credit[s] >= pixel_rate_cost && cycle >= pixel_release[s]) begin
         pixel_credit[s] -= pixel_rate_cost;
         pixel_drive(s);
       end
@@ -1107,6 +1122,7 @@ module hoc_tb;
       end
       if (checks_on && port_pass_tvalid && pass_tready !== 1'b1) pixel_stall_cycles++;
       check_paired_ready();
+      check_late_ready();
       pixel_step(0, pass_taken);
       pixel_step(1, virt_taken);
       if (measure_latency && same_beat && pass_taken && virt_taken) pair_cycles.push_back(cycle);
@@ -1273,9 +1289,11 @@ module hoc_tb;
 
   // paired tiles keep both readies high while comp_tready is high
   // A margin of 16 cycles after comp_tready rises lets the held beats drain. +skip_last_beat leaves the
-  // last beat of a tile out.
+  // last beat of a tile out. A stream that skips beats without a start takes the start beat and the one after
+  // it before the mask is prepared, so the check starts when both readies are high in step at beat 2 or later.
   int comp_ready_cycles = 0;
   logic pixel_paired = 1'b0;
+  logic pixel_open = 1'b0;
   logic ready_drop_reported = 1'b0;
   logic check_last_beat = 1'b1;
 
@@ -1287,8 +1305,9 @@ module hoc_tb;
   endfunction
 
   task automatic mark_pixel_start();
-    pixel_paired = pixel_active[0] && pixel_active[1] && pixel_index[0] == 1 && pixel_index[1] == 1 &&
+    pixel_paired = pixel_active[0] && pixel_active[1] && pixel_index[0] >= 1 && pixel_index[1] >= 1 &&
                    pixel_job[0].tag == pixel_job[1].tag && expect_paired(pixel_job[0].tag);
+    pixel_open = 1'b0;
     ready_drop_reported = 1'b0;
   endtask
 
@@ -1296,13 +1315,34 @@ module hoc_tb;
     logic in_step;
     in_step = pixel_active[0] && pixel_active[1] && pixel_job[0].tag == pixel_job[1].tag &&
               pixel_index[0] == pixel_index[1] && pixel_index[0] >= 1;
-    if (checks_on && in_step && pixel_paired && comp_ready_cycles >= 16 && !core_exempt && !ready_drop_reported &&
+    if (in_step && pixel_index[0] >= 2 && pass_tready === 1'b1 && virt_tready === 1'b1) pixel_open = 1'b1;
+    if (checks_on && in_step && pixel_paired && pixel_open && comp_ready_cycles >= 16 && !core_exempt && !ready_drop_reported &&
         (pixel_index[0] < PIXEL_BEATS - 1 || check_last_beat) && (pass_tready !== 1'b1 || virt_tready !== 1'b1)) begin
       fail($sformatf("pass_tready %b virt_tready %b (tvalid %b %b) before beat %0d of paired tile 0x%02h with comp_tready high",
                      pass_tready, virt_tready, port_pass_tvalid, port_virt_tvalid, pixel_index[0], pixel_job[0].tag));
       ready_drop_reported = 1'b1;
     end
     comp_ready_cycles = port_comp_tready ? comp_ready_cycles + 1 : 0;
+  endtask
+
+  // a stream that holds back the last beat of a tile after its partner has sent the whole tile must be the
+  // only one with tready high until that beat is taken
+  task automatic check_late_ready();
+    logic ready [2];
+    int other;
+    ready[0] = pass_tready === 1'b1;
+    ready[1] = virt_tready === 1'b1;
+    for (int s = 0; s < 2; s++) begin
+      other = 1 - s;
+      if (checks_on && !core_exempt && !late_reported && comp_ready_cycles >= 16 && pixel_active[s] &&
+          pixel_job[s].late != 0 && pixel_index[s] == pixel_job[s].beats - 1 &&
+          pixel_ended_tag[other] == pixel_job[s].tag && pixel_ended_at[other] >= pixel_taken_at[s] &&
+          pixel_ended_at[other] == pixel_taken_at[other] && (!ready[s] || ready[other])) begin
+        fail($sformatf("pass_tready %b virt_tready %b while %s holds back the last beat of tile 0x%02h and %s has sent it",
+                       pass_tready, virt_tready, s == 0 ? "pass" : "virt", pixel_job[s].tag, s == 0 ? "virt" : "pass"));
+        late_reported = 1'b1;
+      end
+    end
   endtask
 
   // mask checker
@@ -1554,14 +1594,18 @@ module hoc_tb;
     comp_queue.push_back(expected);
   endtask
 
-  task automatic queue_case_tiles(input logic scramble);
+  task automatic queue_case_tiles(input logic scramble, input int stray = 0);
     isp_job_t job;
+    pixel_job_t pixel;
     for (int c = 0; c < case_tiles; c++) begin
       job = isp_job(c, case_tag(c));
       job.scramble = scramble;
       tag_content[case_tag(c)] = c;
       isp_queue.push_back(job);
-      push_pixel_tile(case_tag(c));
+      pixel = pixel_tile(case_tag(c));
+      pixel.stray = stray;
+      pass_queue.push_back(pixel);
+      virt_queue.push_back(pixel);
       expect_tile(case_tag(c), c);
       mask_order.push_back(case_tag(c));
     end
@@ -1591,7 +1635,7 @@ module hoc_tb;
   endtask
 
   // runs
-  task automatic run_case(input string name, input logic scramble, input logic junk);
+  task automatic run_case(input string name, input logic scramble, input logic junk, input int stray = 0);
     load_case(name);
     power_up();
     check_register_defaults();
@@ -1600,7 +1644,7 @@ module hoc_tb;
     input_junk = junk;
     set_pixel_rate(1, 1);
     reg_write(ADDR_CTRL, 32'd1);
-    queue_case_tiles(scramble);
+    queue_case_tiles(scramble, stray);
     wait_outputs(case_tiles, case_tiles);
     repeat (50) @(posedge clk);
     check_pixel_sources_done(case_tiles);
@@ -1653,7 +1697,8 @@ module hoc_tb;
 
   task automatic run_seam();
     watchdog_cycles = 500000;
-    run_case("seam", 1'b0, 1'b1);
+    // beats without a start before every pixel tile, so that its start beat is taken before the mask is ready
+    run_case("seam", 1'b0, 1'b1, 3);
   endtask
 
   task automatic run_mixed();
@@ -1663,6 +1708,7 @@ module hoc_tb;
 
   task automatic run_core_reset();
     isp_job_t job;
+    pixel_job_t pixel;
     logic [63:0] value;
     int release_cycle;
     logic [7:0] base;
@@ -1718,7 +1764,11 @@ module hoc_tb;
     reg_write(ADDR_CTRL, 32'd1);
     for (int n = 0; n < 5; n++) begin
       tag_content[base + 8'(n)] = n % case_tiles;
-      push_pixel_tile(base + 8'(n));
+      pixel = pixel_tile(base + 8'(n));
+      pass_queue.push_back(pixel);
+      // virt holds back the last beat of the last tile for 24 cycles, so pass sends its own first
+      pixel.late = n == 4 ? 24 : 0;
+      virt_queue.push_back(pixel);
     end
     isp_queue.push_back(isp_job(0, base));
 
@@ -2229,8 +2279,20 @@ module hoc_tb;
     mask_order.push_back(8'h01);
 
     // pixel tile 0x01 comes once mask 0x00 is out, so its discard stops a display already started
+    // Ahead of it pass repeats 0xff and virt sends 0x00, both cut short. Their start beats wait at the ports
+    // behind tile 0xff, and each is dropped there as the older of its pair.
     while (mask_tiles_done < 2) @(posedge clk);
-    push_pixel_tile(8'h01);
+    job = pixel_tile(8'hff);
+    job.beats = 16;
+    pass_queue.push_back(job);
+    job.tag = 8'h00;
+    virt_queue.push_back(job);
+
+    // pass holds back the last beat of tile 0x01 for 24 cycles, so virt sends its own first
+    job = pixel_tile(8'h01);
+    job.late = 24;
+    pass_queue.push_back(job);
+    virt_queue.push_back(pixel_tile(8'h01));
     expect_tile(8'h01, 2);
 
     // Pixel tile 0x03 discards mask 0x02 in the cycle in which an idle display would start it, which comes
@@ -2255,11 +2317,11 @@ module hoc_tb;
       fail($sformatf("pixel tile 0x03 offered at cycles %0d and %0d, not %0d", pass_offer_at[8'h03], virt_offer_at[8'h03],
                      job.present_at));
     end
-    if (pixel_jobs_done[0] != 5 || pixel_jobs_done[1] != 5) begin
-      fail($sformatf("pixel sources sent %0d pass and %0d virt tiles, expected 4 each", pixel_jobs_done[0] - 1,
-                     pixel_jobs_done[1] - 1));
+    if (pixel_jobs_done[0] != 6 || pixel_jobs_done[1] != 6) begin
+      fail($sformatf("pixel sources ended %0d pass and %0d virt jobs, expected 6 each", pixel_jobs_done[0],
+                     pixel_jobs_done[1]));
     end
-    reg_check(ADDR_MISMATCH, stray_mismatch + 6);
+    reg_check(ADDR_MISMATCH, stray_mismatch + 8);
     reg_check(ADDR_TILES, 32'd5);
   endtask
 
