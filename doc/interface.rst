@@ -41,6 +41,7 @@ Streams
 Every stream has ``_tdata``, ``_tvalid``, ``_tready``, ``_tlast`` and ``_tuser``.
 A beat is transferred in a cycle where ``_tvalid`` and ``_tready`` are both high.
 The block's outputs keep ``_tvalid`` and the payload stable until the beat is taken.
+While ``_tvalid`` is low, ``_tdata``, ``_tlast`` and ``_tuser`` carry no meaning.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +152,8 @@ Pixel 0 of a beat is the left one.
 
 ``pass_`` and ``virt_`` beats are paired one to one and composited into one ``comp_`` beat.
 While the two streams run in step, a ``pass_`` beat and a ``virt_`` beat are taken in the same cycle and ``pass_tready`` equals ``virt_tready``.
-While one stream's beats are dropped by the pairing rule, or while one stream has delivered more beats of a tile than the other, only the other stream's ``_tready`` is high until they are in step again.
+While one stream's beats are dropped by the pairing rule, only that stream's ``_tready`` is high.
+While one stream has delivered more beats of a tile than the other and ``comp_tready`` is high, only the other stream's ``_tready`` is high until they are in step again, also when the beat still missing is the tile's last.
 
 Mask stream
 ~~~~~~~~~~~
@@ -179,6 +181,7 @@ Latency and rates
 ~~~~~~~~~~~~~~~~~
 
 A composited beat leaves a fixed number of cycles after its ``pass_`` and ``virt_`` beats are taken, at most 10, while ``comp_tready`` stays high.
+A stream that is dropping beats can take the next start beat and the beat after it before the tile's mask is prepared. These two beats wait in the block, and the fixed latency holds from the tile's third beat.
 Within a paired tile the block keeps ``pass_tready`` and ``virt_tready`` high while ``comp_tready`` is high; between tiles it may hold them low until the next tile's mask is prepared.
 The throughput requirement holds while the ISP delivers a tile's 576 beats within the last layer of the tile before (one beat in eight cycles or faster) and the display pipe takes one beat every 5.1 cycles on average.
 A tile then takes at most 41,808 cycles.

@@ -445,6 +445,7 @@ A south edge changes only the fetch of row 16, which the display makes while it 
 The core count holds when ``mask_tready`` is high from the start of the count to the first mask beat, and either the core is idle when the tile's first ISP beat arrives (the tile before, if any, has sent its first mask beat) or the tile's last ISP beat arrives at least 40 cycles before the first mask beat of the tile before.
 In between, the loader's last beats can wait behind the layer-4 blends of the tile before, and the start of the count is not exact.
 The display count holds when the display is idle as the mask becomes ready (every earlier mask tile paired and its last ``comp_`` beat sent), the start beats of the paired ``pass_`` and ``virt_`` tiles are offered by the first mask beat, both streams offer a beat in every cycle, and ``comp_tready`` and ``mask_tready`` stay high.
+Beats without a start offered ahead of the start beats do not change the display count.
 With ``COLUMNS`` other than 8 the display count is the same, but the drain after a pass depends on the writer's merges, and the core count is not given.
 
 Pipeline
