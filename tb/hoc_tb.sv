@@ -1709,6 +1709,7 @@ module hoc_tb;
   task automatic run_core_reset();
     isp_job_t job;
     pixel_job_t pixel;
+    pixel_job_t late_tile;
     logic [63:0] value;
     int release_cycle;
     logic [7:0] base;
@@ -1762,14 +1763,8 @@ module hoc_tb;
     mask_loose = 1'b1;
     base = 8'hfe;
     reg_write(ADDR_CTRL, 32'd1);
-    for (int n = 0; n < 5; n++) begin
-      tag_content[base + 8'(n)] = n % case_tiles;
-      pixel = pixel_tile(base + 8'(n));
-      pass_queue.push_back(pixel);
-      // virt holds back the last beat of the last tile for 24 cycles, so pass sends its own first
-      pixel.late = n == 4 ? 24 : 0;
-      virt_queue.push_back(pixel);
-    end
+    for (int n = 0; n < 6; n++) tag_content[base + 8'(n)] = n % case_tiles;
+    for (int n = 0; n < 3; n++) push_pixel_tile(base + 8'(n));
     isp_queue.push_back(isp_job(0, base));
 
     // during loading: the rest of that ISP tile is offered across the reset
@@ -1799,22 +1794,43 @@ module hoc_tb;
     repeat (4) @(posedge clk);
     if (isp_job_first != release_cycle) fail($sformatf("ISP beat offered at cycle %0d, not %0d", isp_job_first, release_cycle));
     isp_queue.push_back(isp_job(3 % case_tiles, base + 8'd3));
-
-    // during display
-    while (!(comp_beat >= 3000 && comp_tag == base + 8'd2)) @(posedge clk);
-    note($sformatf("core reset while comp tile 0x%02h is displayed", comp_tag));
-    core_reset(8);
     isp_queue.push_back(isp_job(4 % case_tiles, base + 8'd4));
 
+    // masks 0x01 and 0x02 queue behind 0x00 while comp_tready holds its display
+    while (!(comp_beat >= 6000 && comp_tag == base + 8'd2)) @(posedge clk);
+    comp_tready <= 1'b0;
+    while (mask_history_tag[mask_history_tag.size() - 1] != base + 8'd4) @(posedge clk);
+    comp_tready <= 1'b1;
+
+    // Pixel tile 0x02 is offered 42 cycles after the last comp beat of 0x00, so that mask 0x01 is discarded in the
+    // cycle in which its display could start. The display must then start 0x02 on rows of its own mask.
+    while (comp_history_tag[comp_history_tag.size() - 1] != base + 8'd2) @(posedge clk);
+    late_tile = pixel_tile(base + 8'd4);
+    late_tile.present_at = comp_close_at + 42;
+    pass_queue.push_back(late_tile);
+    virt_queue.push_back(late_tile);
+
+    // during display
+    while (!(comp_beat >= 3000 && comp_tag == base + 8'd4)) @(posedge clk);
+    if (!comp_paired_ok) fail($sformatf("comp tile 0x%02h differs from its paired tile before the reset: %s", comp_tag, comp_paired_first));
+    note($sformatf("core reset while comp tile 0x%02h is displayed", comp_tag));
+    core_reset(8);
+    isp_queue.push_back(isp_job(5 % case_tiles, base + 8'd5));
+    // virt holds back the last beat of the last tile for 24 cycles, so pass sends its own first
+    pixel = pixel_tile(base + 8'd5);
+    pass_queue.push_back(pixel);
+    pixel.late = 24;
+    virt_queue.push_back(pixel);
+
     while (pixel_jobs_done[0] < 5 || pixel_jobs_done[1] < 5 || mask_history_tag.size() == 0 ||
-           mask_history_tag[mask_history_tag.size() - 1] != base + 8'd4 || comp_beat != 0) @(posedge clk);
+           mask_history_tag[mask_history_tag.size() - 1] != base + 8'd5 || comp_beat != 0) @(posedge clk);
     repeat (50) @(posedge clk);
 
     note($sformatf("comp tiles: %0d paired, %0d with a zero mask, %0d cut; mask tiles: %0d, %0d cut",
                    comp_tiles_paired, comp_tiles_zero, comp_tiles_cut, mask_tiles_done, mask_tiles_cut));
     if (comp_history_tag.size() < 2 ||
-        comp_history_tag[comp_history_tag.size() - 1] != base + 8'd4 || comp_history_kind[comp_history_kind.size() - 1] != 0) begin
-      fail($sformatf("the last comp tile is not 0x%02h paired with its mask", base + 8'd4));
+        comp_history_tag[comp_history_tag.size() - 1] != base + 8'd5 || comp_history_kind[comp_history_kind.size() - 1] != 0) begin
+      fail($sformatf("the last comp tile is not 0x%02h paired with its mask", base + 8'd5));
     end
     if (mask_tiles_done < 2) fail($sformatf("only %0d mask tiles came out", mask_tiles_done));
     reg_check(ADDR_TILES, 32'd1);
