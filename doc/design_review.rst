@@ -111,6 +111,23 @@ Weaknesses that remain
 
 - The ring rule of R18 assumes that the pixels beyond a tile edge change as much as the edge pixel beside them. Where a hand edge moves almost along a tile border, the reference model gives a step of up to 150 in the feathered mask across the border, against at most 17 inside a tile. The seam case therefore draws its second pair with an edge that crosses the border at an angle (step at most 5).
 - The fix of R17 holds ``pass_tready`` and ``virt_tready`` low for about 3 cycles at each tile boundary at the display's average rate, and for 66 cycles at one beat a cycle, while the line buffer takes the next tile's first rows. The latency of every beat stays 6 cycles.
-- Two mutants survive the bench (runs/mutants_second.rst). Mutant 17 changes the ring row that E row 17 would take when the ring base is odd, and the base is always 0 or 2, so no port can see it. Mutant 21 changes the requantizer's word queue at entry 0, which at 8 columns is always rewritten before it is read; the bench's run at COLUMNS 3 fails with it, but the sign-off command builds its mutants at the design's own 8 columns, so it still counts as a survivor.
+- Mutants that survive the bench in the sign-off command's draws of seeds 0 to 4 and 7 (runs/review_draws.rst), with the reason why the bench cannot catch each one:
+
+  - 0/17, the ring row of E row 17 when the ring base is odd: the base is always 0 or 2.
+  - 0/21, 3/1 and 4/31, the requantizer's word queue, its read of bank A1 and its fill of the bytes above a pass: at 8 columns every pass starts at byte 0 of a word, so no word is merged. Runs at ``COLUMNS`` 3 or 9 fail with 0/21 and 4/31, but the mutant check builds at 8 columns only.
+  - 1/2 and 2/27, column 6's parameter write on every load word: each column's parameter word is loaded after its weights and before any use.
+  - 1/14 and 4/10, one weight slot's clock gate on the inverted clock: the slot captures the same byte half a cycle earlier, a timing fault that no zero-delay simulation shows.
+  - 1/93 and 2/98, the reset values of the blend and prefill flags: the phantom blend after a reset writes a slot that the loader rewrites before any read, and the prefill flag clears in the first cycle.
+  - 1/100, the idle test of taking a tile: a tile can be loaded only so late in layer 4 that the core is idle when it is taken.
+  - 2/21, 7/21 and 7/29, the prefill issue and the line buffer's write bit and address bit: every word is rewritten by the next tile's prefill before it is read, and the address bit is inverted alike for reads and writes.
+  - 2/28 and 2/102, ring row 0's column terms: the columns concerned are rewritten by a later step of the same row fetch before the row is read.
+  - 3/27 and 4/5, feature bank selects: a read and a requantizer access never meet in one group, and a layer-2 write to bank A3 always meets a read of input pass 0.
+  - 3/107, the reset term of the output pipeline's clock gate: the difference reaches only the ``comp_`` payload during the reset, while ``comp_tvalid`` is low.
+  - 4/96, bit 3 of the next channel base: the base is 0 or 8, and a pass from 8 is always the last.
+  - 7/12, bank A3's access branch for a loader fill: the loader writes words 0 to 575 only.
+  - 7/99, the reset of ``done_wait``: a reset of 8 cycles clears it through its own commit on the second edge.
+  - 1/18, the next queue position of an early-started head: after a discard the following tile ends one cycle later, with the same data, and neither document gives a cycle count for that case.
+
+  The case that catches 1/19 is timed by a figure read off the present RTL (42 cycles after a held tile's last beat), so it can stop reaching its case if the display timing moves.
 - Most hold buffers (4,320 of 6,077 in runs/clock_tree_second.rst) sit on scan shift hops between chain neighbours on different branches of the clock tree, where the derate on the unshared clock paths asks about 24 ps of hold. Stitching the chains by clock leaf after the tree is built would remove most of them.
 - The static IR drop stays under 3% at every activity estimated to be reachable (runs/ir_drop.rst), with the least margin beside the mask store in the north-east corner, east of the last VDD strap on M9.

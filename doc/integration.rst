@@ -319,3 +319,4 @@ Weaknesses that remain
 - Where a hand edge runs almost along a tile border, the feathered mask can step by up to 150 across the border, against at most 17 inside a tile, because the ring values beyond a tile edge follow the edge pixel beside them.
 - The SRAM timing is typical-only with a 10% derate, and one SPEF serves both corners.
 - Most of the block's 6,077 hold buffers sit on scan shift hops between chain neighbours on different branches of the clock tree (runs/clock_tree_second.rst).
+- The sign-off DRC deck runs on 77 of the die's 384 windows a draw. Eight draws of the release layout (seeds 0 to 7) found no fault and together reached 237 windows, so 147 windows have not been checked (runs/review_draws.rst).

@@ -13,3 +13,4 @@ views_second,2026-12-23,82105e5,views,,,,,,,,"views check over netlists, LEF, SP
 clock_tree_second,2026-12-23,ca58f57,final,12.6,0,6.7,0,0,,,"flow run 9: clk registers 342.2 to 371.4 ps at SS (mean 356.0), SRAMs 15 ps ahead, cfg_clk 351.8 to 356.9; all eight neighbour port figures pass (input setup +11.86 ps); 6,077 hold buffers (445.5 um2), 423 on SRAM inputs"
 signoff_closing,2026-12-23,c2700c4,whole sign-off,12.6,0,6.7,0,0,79401,14085,"make signoff from a clean clone: SIGNOFF PASS, 28 passed, 6 not applicable; every own check and the views check pass; IR 1.64% at 146.2 mW; SLVT 9.38%; mutants 28/30, 20/20; 71.5 min"
 release_1_0,2026-12-23,fc2ea61,release sign-off,12.6,0,6.7,0,0,79401,14085,"signoff --release: SIGNOFF PASS, 29 passed; rebuild from a fresh clone equal byte for byte, SIGNOFF PASS and VIEWS CHECK PASS in 84 min"
+review_draws,2026-12-23,8fb606e,mutant and DRC draws,,,,,0,,,"mutant draws of seeds 0 to 4 and 7 after the bench changes: 27 or 28 of 30 and 18 to 20 of 20 (before: 26 to 28 and 16 to 20); 10 survivors caught by new cases; coverage 100/99.8 (own bench 99.2/98.8); gatesim passes; DRC seeds 1 to 7 on the release layout all pass, 237 of 384 windows reached by eight draws"
