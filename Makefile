@@ -41,6 +41,25 @@ sim-columns:
 		$(MAKE) --no-print-directory sim COLUMNS=$$columns TEST=mixed || status=1; \
 	done; exit $$status
 
+DUTY_DIR := build/duty
+DUTY_PROBE := tests/duty/hoc_duty_probe.sv
+
+$(DUTY_DIR)/hoc_tb: $(RTL) $(MODELS) $(BENCH) $(DUTY_PROBE) | $(DUTY_DIR)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module hoc_tb --Mdir $(DUTY_DIR)/obj \
+		-o hoc_tb $(RTL) $(MODELS) $(BENCH) $(DUTY_PROBE) > $(DUTY_DIR)/build.log 2>&1 \
+		|| { tail -30 $(DUTY_DIR)/build.log; exit 1; }
+	cp $(DUTY_DIR)/obj/hoc_tb $@
+
+$(DUTY_DIR):
+	mkdir -p $@
+
+.PHONY: duty
+duty: $(DUTY_DIR)/hoc_tb
+	@status=0; \
+	$(DUTY_DIR)/hoc_tb +test=workload > $(DUTY_DIR)/workload.log 2>&1 || status=1; \
+	tests/duty/duty_report.sh $(DUTY_DIR)/workload.log tests/duty/pins.txt || status=1; \
+	exit $$status
+
 # project checks on the placed layout
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -88,6 +107,18 @@ hold-buffers: build/hoc/final/hoc.v
 		HOLD_BUFFER_LIST=build/hold_buffers_FF.tsv \
 		sta -no_splash -threads 4 -exit checks/hold_buffers.tcl > build/hold_buffers_FF.log 2>&1; status=$$?; \
 		grep -E '^(FIGURE|PASS|FAIL)' build/hold_buffers_FF.log; exit $$status
+
+# scan shift hops by the clock paths of their two flops; MAX_CROSSING may bound the hops across a clock
+# gate or an upper branch
+.PHONY: scan-hops
+SCAN_HOPS_DEF ?= build/hoc/final/hoc.def
+SCAN_HOPS_LOG ?= build/scan_hops.log
+scan-hops: $(SCAN_HOPS_DEF)
+	@mkdir -p $(dir $(SCAN_HOPS_LOG))
+	LAYOUT_DEF=$< LAYOUT_LEFS="$(LAYOUT_LEFS)" MAX_CROSSING=$(MAX_CROSSING) \
+		openroad -no_init -no_splash -exit checks/scan_hops.tcl > $(SCAN_HOPS_LOG) 2>&1; status=$$?; \
+		grep -E '^(chain|FIGURE|PASS|FAIL)' $(SCAN_HOPS_LOG); \
+		grep -q '^PASS scan hops' $(SCAN_HOPS_LOG) || status=1; exit $$status
 
 # every result from a clean checkout to GDS and the hand-off views, the project's own checks on the final
 # layout, and the sign-off
