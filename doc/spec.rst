@@ -632,6 +632,13 @@ Without it, a bank whose enable is low during a reset never sees its synchronous
 Valid and handshake registers are never gated.
 The two output stages (``comp_`` and ``mask_``) are not gated either, although their banks hold 74 and 41 bits: their load enables follow ``comp_tready`` and ``mask_tready``, and a gate's clock arrives ahead of the registers' clock, so that lead would come out of the port budget. They load through a data enable on the ungated clock, so no input port reaches a clock gate's enable.
 
+Every macro clock pin has a gate of its own, in the macro wrapper, whose enable is that pin's access enable: ``chip_enable`` for each of the eleven 256 x 64 SRAMs, ``read_enable`` for ``rclk`` and ``write_enable`` for ``wclk`` of each of the three 64 x 64 register files, 17 gates in all.
+These enables have no reset term, which is the one exception to the rule above.
+A macro has no reset, and its model changes state and output only in a cycle whose enable is high, so a gate that stays closed through a reset changes nothing that the design reads.
+Each of the enables comes from registers through a short decode, resets to 0 with its unit, and has no input port in its cone.
+The macro gates came with release 1.1.
+In release 1.0 the 17 pins took both clock edges in every cycle, accessed or not, and drew 67.45 mW of the block's 146.2 mW in the workload, at an average enable duty of 6.36% (run records "Static IR drop: sign-off against the flow's estimate" and "Macro clock gating, duty and predicted power").
+
 Modes
 -----
 

@@ -65,6 +65,7 @@ module hoc_feature_mem (
 
       hoc_sram_256x64 memory (
         .clk          (clk),
+        .scan_en      (scan_en),
         .chip_enable  (chip_enable),
         .write_enable (write_enable),
         .address      (address),

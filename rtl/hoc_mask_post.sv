@@ -560,6 +560,7 @@ module hoc_mask_post (
 
   hoc_rf_64x64 store_low (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_request && !read_word[6]),
     .read_address  (read_word[5:0]),
     .read_data     (store_low_data),
@@ -571,6 +572,7 @@ module hoc_mask_post (
 
   hoc_rf_64x64 store_high (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_request && read_word[6]),
     .read_address  (read_word[5:0]),
     .read_data     (store_high_data),
@@ -1212,6 +1214,7 @@ module hoc_mask_post (
 
   hoc_rf_64x64 line_buffer (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (valid_f && !operation_f.prefill),
     .read_address  (operation_f.beat),
     .read_data     (line_data),

@@ -86,6 +86,7 @@ module hoc_weight_mem (
 
     hoc_sram_256x64 memory (
       .clk          (clk),
+      .scan_en      (scan_en),
       .chip_enable  (here),
       .write_enable (window_port && operation_write && !read && !table_read),
       .address      (port_address[7:0]),
