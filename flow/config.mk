@@ -60,8 +60,9 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_7
                   -root_buf BUFx12f_ASAP7_75t_L -max_skew 30 -no_gate_clones -no_inverters
 export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_DELAY_CELL = BUFx4_ASAP7_75t_L
-export TREE_MACRO_CELL = BUFx12f_ASAP7_75t_L
-# macro clock feeds: the farthest tree buffer that may feed a macro pin (um), how far ahead of the
+# the cell of each macro clock gate, which drives its pin directly
+export TREE_MACRO_GATE = ICGx8DC_ASAP7_75t_L
+# macro clock feeds: the farthest tree buffer that may feed a macro gate (um), how far ahead of the
 # registers' mean the macros are clocked (ps, at SS by the placement estimate), and the window (ps) that
 # the feed's arrival must fall in
 export TREE_MACRO_REACH = 60

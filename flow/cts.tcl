@@ -1,19 +1,42 @@
 # clock wires estimated on M5
 set_wire_rc -clock -layer M5
 
-# macro clock pins off the tree
-# The tree builder would give the SRAMs a macro tree of their own, clocked well before the registers, so
-# their pins are taken off here and hung on the register tree once it is built.
+# macro clock gates off the tree
+# Every macro clock pin is driven by a clock gate of its own. The tree builder would give those gates a
+# macro tree of their own, clocked well before the registers, so each gate's clock pin is taken off here
+# and hung on the register tree once it is built.
 set ::tree_macro_pins {}
 set block [ord::get_db_block]
-foreach clock_name {clk cfg_clk} {
-  set net [$block findNet $clock_name]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
-      lappend ::tree_macro_pins [list [$inst getName] [[$iterm getMTerm] getName] $clock_name]
-      $iterm disconnect
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set gate NULL
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate eq "NULL"} continue
+    set gate_clock [$gate findITerm CLK]
+    set clock_name [[$gate_clock getNet] getName]
+    if {$clock_name ni {clk cfg_clk}} {
+      error "cts: macro gate [$gate getName] is clocked from $clock_name, not from a clock port"
+    }
+    lappend ::tree_macro_pins [list [$inst getName] [[$iterm getMTerm] getName] $clock_name [$gate getName]]
+    $gate_clock disconnect
+  }
+}
+
+# every macro clock pin must be behind its gate
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getName] in {clk cfg_clk}} {
+      error "cts: macro pin [$inst getName]/[[$iterm getMTerm] getName] is on [$net getName] without a gate"
     }
   }
 }
-utl::info FLW 910 "[llength $::tree_macro_pins] macro clock pins taken off the clock nets"
+utl::info FLW 910 "[llength $::tree_macro_pins] macro clock gates taken off the clock nets"

@@ -1,6 +1,9 @@
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
+# chains stitched again by clock branch, now that the tree exists
+source [file join [file dirname [info script]] scan_order.tcl]
+
 proc output_of {object} {
   foreach iterm [$object getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} { return $iterm }
@@ -42,22 +45,44 @@ proc tree_buffers {clock_name} {
   return $buffers
 }
 
-# macro clock pins onto the register tree
-# Each pin gets a buffer of its own at the pin, fed from the input net of the nearest tree buffer whose
-# input arrives within TREE_MACRO_WINDOW of its aim: the registers' mean, less TREE_MACRO_LEAD, less the
-# macro buffer's own stage. The lead is there because the SRAMs' inputs need 50 ps of hold at every
-# corner, and 872 hold buffers sat on their pins with the macros clocked after the registers; their
-# inputs have 69 ps of setup to spare at SS, and their read paths gain. The buffer stands at the pin
-# because the pin loads 25 fF, as much as a leaf net, and a long wire before it costs far less than one
-# after it. A feed net takes the pins of one macro at most, since three SRAMs on one net made that
-# branch 20 ps later.
-set reach [expr {$::env(TREE_MACRO_REACH) * $micron}]
+# macro clock gates onto the register tree
+# Each macro clock pin is driven by its own clock gate, which is moved beside the pin, sized up to
+# TREE_MACRO_GATE, and fed from the input net of the nearest tree buffer whose input arrives within
+# TREE_MACRO_WINDOW of its aim: the registers' mean, less TREE_MACRO_LEAD, less the gate's own stage as
+# measured at this pin. The lead is there because the SRAMs' inputs need 50 ps of hold at every corner, and
+# 872 hold buffers sat on their pins with the macros clocked after the registers; their inputs have 69 ps of
+# setup to spare at SS, and their read paths gain. The pin loads 25 fF, as much as a leaf net: an ICGx2 takes
+# about 82 ps into it at SS, an ICGx2 with a BUFx12f at the pin 51 ps, and an ICGx8DC alone 35 ps, which
+# leaves the feed within reach of the pin. A feed net takes the gates of one macro at most, since three
+# SRAMs on one net made that branch 20 ps later.
+proc nearest_feed {feeds x y goal used_feeds fed inst_name} {
+  set chosen NULL
+  set chosen_error inf
+  set chosen_distance inf
+  set reach [expr {$::env(TREE_MACRO_REACH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  dict for {buffer input} $feeds {
+    if {$input eq ""} continue
+    set feed [[$buffer findITerm A] getNet]
+    if {[$feed getName] in $used_feeds && ![dict exists $fed $inst_name [$feed getName]]} continue
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    if {$distance > $reach && $chosen ne "NULL"} continue
+    set miss [expr {$goal eq "" ? 0 : max(0.0, abs($input - $goal) - $::env(TREE_MACRO_WINDOW))}]
+    set error [expr {$distance + ($miss > 0 ? $reach + 2 * $miss * [[ord::get_db_block] getDbUnitsPerMicron] : 0)}]
+    if {$error < $chosen_error} {
+      set chosen $buffer
+      set chosen_error $error
+      set chosen_distance $distance
+    }
+  }
+  list $chosen $chosen_distance
+}
+
 set feeds {}
 set used_feeds {}
 set fed {}
-set stages {}
 foreach pin $::tree_macro_pins {
-  lassign $pin inst_name term_name clock_name
+  lassign $pin inst_name term_name clock_name gate_name
   if {![dict exists $feeds $clock_name]} {
     set latencies [lmap register [all_registers -clock $clock_name -clock_pins] { mid_latency $register $clock_name }]
     set latencies [lsearch -all -inline -not -exact $latencies {}]
@@ -67,45 +92,35 @@ foreach pin $::tree_macro_pins {
       dict set feeds $clock_name $buffer [mid_latency [pin_of [$buffer getName] A] $clock_name]
     }
   }
-  set stage [expr {[llength $stages] ? [tcl::mathop::+ {*}$stages] / [llength $stages] : 20.0}]
-  set goal [expr {[dict get $register_mean $clock_name] - $::env(TREE_MACRO_LEAD) - $stage}]
   set iterm [[$block findInst $inst_name] findITerm $term_name]
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
 
-  set chosen NULL
-  set chosen_error inf
-  set chosen_distance inf
-  dict for {buffer input} [dict get $feeds $clock_name] {
-    if {$input eq ""} continue
-    set feed [[$buffer findITerm A] getNet]
-    if {[$feed getName] in $used_feeds && ![dict exists $fed $inst_name [$feed getName]]} continue
-    lassign [$buffer getLocation] buffer_x buffer_y
-    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-    if {$distance > $reach && $chosen ne "NULL"} continue
-    set error [expr {(abs($input - $goal) > $::env(TREE_MACRO_WINDOW) ? $reach : 0) + $distance}]
-    if {$error < $chosen_error} {
-      set chosen $buffer
-      set chosen_input $input
-      set chosen_error $error
-      set chosen_distance $distance
-    }
-  }
+  # gate at the pin, on the nearest feed for a first measure of its stage
+  set gate [$block findInst $gate_name]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  replace_cell [get_cells [string map {\\ \\\\} $gate_name]] $::env(TREE_MACRO_GATE)
+  set gate_clock [$gate findITerm CLK]
+  lassign [nearest_feed [dict get $feeds $clock_name] $x $y {} $used_feeds $fed $inst_name] chosen
+  $gate_clock connect [[$chosen findITerm A] getNet]
+  estimate_parasitics -placement
+  set stage [expr {[mid_latency [pin_of $inst_name $term_name] $clock_name] - [mid_latency [pin_of $gate_name CLK] $clock_name]}]
+
+  # the feed that gives the pin its lead
+  set goal [expr {[dict get $register_mean $clock_name] - $::env(TREE_MACRO_LEAD) - $stage}]
+  lassign [nearest_feed [dict get $feeds $clock_name] $x $y $goal $used_feeds $fed $inst_name] chosen distance
   set feed [[$chosen findITerm A] getNet]
+  $gate_clock disconnect
+  $gate_clock connect $feed
   lappend used_feeds [$feed getName]
   dict set fed $inst_name [$feed getName] 1
-  $iterm connect $feed
-  set name [regsub -all {[^A-Za-z0-9]+} $inst_name/$term_name _]
-  insert_buffer -buffer_cell $::env(TREE_MACRO_CELL) -load_pins [pin_of $inst_name $term_name] \
-    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-    -buffer_name clock_$name -net_name clock_$name
   estimate_parasitics -placement
-  set latency [mid_latency [pin_of $inst_name $term_name] $clock_name]
-  lappend stages [expr {$latency - $chosen_input}]
-  utl::info FLW 911 [format "%s/%s clocked from %s, %.1f um away: %.1f ps, registers' mean %.1f ps" \
-    $inst_name $term_name [$feed getName] [expr {$chosen_distance / double($micron)}] $latency \
-    [dict get $register_mean $clock_name]]
+  utl::info FLW 911 [format "%s/%s gated by %s, clocked from %s, %.1f um away: gate %.1f ps, pin %.1f ps, registers' mean %.1f ps" \
+    $inst_name $term_name $gate_name [$feed getName] [expr {$distance / double($micron)}] $stage \
+    [mid_latency [pin_of $inst_name $term_name] $clock_name] [dict get $register_mean $clock_name]]
 }
 
 # register and macro clock pins of a clock
