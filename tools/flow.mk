@@ -25,6 +25,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/t
 	OPENROAD_EXE=$(FLOW_PNR) \
 	NUM_CORES=$(FLOW_THREADS) \
 	SCAN_CHAIN_REPORT=$(abspath $(FLOW_BUILD)/reports/scan_chains.txt) \
+	SCAN_ORDER_REPORT=$(abspath $(FLOW_BUILD)/reports/scan_chains_tree.txt) \
 	SLICE_SITES=$(abspath $(FLOW_BUILD)/reports/slice_sites.txt) \
 	-o $(abspath $(FLOW_RESULTS))/1_1_yosys_canonicalize.rtlil
 
