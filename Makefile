@@ -41,6 +41,7 @@ sim-columns:
 		$(MAKE) --no-print-directory sim COLUMNS=$$columns TEST=mixed || status=1; \
 	done; exit $$status
 
+# enabled edges of every macro clock pin in the workload run, from a probe bound into the macro wrappers
 DUTY_DIR := build/duty
 DUTY_PROBE := tests/duty/hoc_duty_probe.sv
 
@@ -70,17 +71,17 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 
 .PHONY: layout-check final-layout-check ci
 layout-check: build/hoc/flow/place.def
-	$(LAYOUT_CHECK)
+	$(LAYOUT_CHECK) SCAN_CHAIN_REPORT=build/hoc/flow/reports/scan_chains.txt $(LAYOUT_CHECK_RUN)
 
-# the same checks on the routed layout
+# the same checks on the routed layout, with the chains as stitched again after the clock tree
 final-layout-check: build/hoc/final/hoc.def
-	$(LAYOUT_CHECK)
+	$(LAYOUT_CHECK) SCAN_CHAIN_REPORT=build/hoc/flow/reports/scan_chains_tree.txt $(LAYOUT_CHECK_RUN)
 
 LAYOUT_CHECK = LAYOUT_DEF=$< LAYOUT_LEFS="$(LAYOUT_LEFS)" FLOW_CONFIG=flow/config.mk \
-		SCAN_CHAIN_REPORT=build/hoc/flow/reports/scan_chains.txt SLICE_SITES=build/hoc/flow/reports/slice_sites.txt \
+		SLICE_SITES=build/hoc/flow/reports/slice_sites.txt \
 		START_UTILIZATION_LOG=build/hoc/flow/logs/2_1_floorplan.log \
-		CHECKS="outline macros pins layers slvt chains slices" \
-		openroad -no_init -no_splash -exit checks/layout_targets.tcl
+		CHECKS="outline macros pins layers slvt chains slices"
+LAYOUT_CHECK_RUN = openroad -no_init -no_splash -exit checks/layout_targets.tcl
 
 # port timing with the neighbours' clock at 380 ps, at SS and FF, each corner in a session of its own
 corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,\
@@ -99,12 +100,31 @@ neighbour-ports: build/hoc/final/hoc.v
 		[ $$corner = SS ] && mean=$$(awk '/^FIGURE clk_mean_SS_ps/ {print $$3}' build/neighbour_SS.log); \
 	done; exit $$status
 
-# hold buffers of the routed netlist by the clock branches that they repair, at FF
+# enable setup at SS and hold at FF of the clock gates in front of the macro clock pins
+MACRO_GATES ?= 17
+
+.PHONY: gate-enables
+gate-enables: build/hoc/final/hoc.v
+	@status=0; for corner in SS FF; do \
+		libs="$(call corner_libs,SS)"; [ $$corner = FF ] && libs="$(call corner_libs,FF)"; \
+		LIBERTY="$$libs" NETLIST=$< SPEF=build/hoc/flow/results/6_final.spef \
+		SDC=constraints/func.sdc CORNER=$$corner MACRO_GATES=$(MACRO_GATES) \
+		sta -no_splash -exit checks/gate_enables.tcl > build/gate_enables_$$corner.log 2>&1 || status=1; \
+		grep -E '^(FIGURE|PASS|FAIL)' build/gate_enables_$$corner.log || { echo "FAIL gate enables: no result at $$corner"; status=1; }; \
+	done; exit $$status
+
+# hold buffers of the routed netlist by the clock branches that they repair, at FF, against the bounds of
+# release 1.1: 2,500 in all, and on scan hops no more than the 323 hops that cross a clock gate or an upper
+# branch once the chains are ordered by clock branch on the release 1.0 tree (specification, Scan)
+HOLD_BUFFERS_MAX ?= 2500
+HOLD_SCAN_BUFFERS_MAX ?= 323
+
 .PHONY: hold-buffers
 hold-buffers: build/hoc/final/hoc.v
 	LIBERTY="$(call corner_libs,FF)" NETLIST=$< SYNTH_NETLIST=build/hoc/synth/hoc.v \
 		SPEF=build/hoc/flow/results/6_final.spef SDC=constraints/func.sdc CORNER=FF \
 		HOLD_BUFFER_LIST=build/hold_buffers_FF.tsv \
+		HOLD_BUFFERS_MAX=$(HOLD_BUFFERS_MAX) HOLD_SCAN_BUFFERS_MAX=$(HOLD_SCAN_BUFFERS_MAX) \
 		sta -no_splash -threads 4 -exit checks/hold_buffers.tcl > build/hold_buffers_FF.log 2>&1; status=$$?; \
 		grep -E '^(FIGURE|PASS|FAIL)' build/hold_buffers_FF.log; exit $$status
 
@@ -142,11 +162,14 @@ project-checks:
 		INSERTION_SPEF=build/hoc/flow/results/6_final.spef LIMIT_PS=375
 	$(MAKE) --no-print-directory scan-check
 	$(MAKE) --no-print-directory neighbour-ports
+	$(MAKE) --no-print-directory gate-enables
+	$(MAKE) --no-print-directory hold-buffers
+	$(MAKE) --no-print-directory scan-hops
 	$(MAKE) --no-print-directory xprop
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=build/hoc/final/hoc.v EQUIV_SCAN=1
 
 CI_STEPS := model cases lint function synth place early layout cts slack insertion route route-drc \
-	final-slack timing final-layout neighbour scan equiv equiv-routed xprop views
+	final-slack timing final-layout neighbour gates hold hops scan equiv equiv-routed xprop views
 CI_STATUS := build/ci/status
 ci_status = $(addprefix $(CI_STATUS)/,$(1))
 
@@ -168,7 +191,8 @@ $(CI_STATUS)/%:
 $(call ci_status,place equiv): $(call ci_status,synth)
 $(call ci_status,early layout cts): $(call ci_status,place)
 $(call ci_status,slack route): $(call ci_status,cts)
-$(call ci_status,insertion route-drc final-slack timing final-layout neighbour scan equiv-routed): $(call ci_status,route)
+$(call ci_status,insertion route-drc final-slack timing final-layout neighbour gates hold hops scan equiv-routed): \
+	$(call ci_status,route)
 $(call ci_status,views): $(call ci_status,timing)
 
 # sources lane: model cases lint xprop function
@@ -183,13 +207,16 @@ $(call ci_status,scan): | $(call ci_status,early)
 $(call ci_status,equiv-routed): | $(call ci_status,scan)
 $(call ci_status,views): | $(call ci_status,equiv-routed)
 
-# side lane of 1: layout slack insertion route-drc final-slack final-layout neighbour
+# side lane of 1: layout slack insertion route-drc final-slack final-layout neighbour gates hold hops
 $(call ci_status,slack): | $(call ci_status,layout)
 $(call ci_status,insertion): | $(call ci_status,slack)
 $(call ci_status,route-drc): | $(call ci_status,insertion)
 $(call ci_status,final-slack): | $(call ci_status,route-drc)
 $(call ci_status,final-layout): | $(call ci_status,final-slack)
 $(call ci_status,neighbour): | $(call ci_status,final-layout)
+$(call ci_status,gates): | $(call ci_status,neighbour)
+$(call ci_status,hold): | $(call ci_status,gates)
+$(call ci_status,hops): | $(call ci_status,hold)
 
 ci-model:
 	@scripts/ci_step.sh model python3 model/test_model.py
@@ -231,6 +258,12 @@ ci-final-layout:
 	@scripts/ci_step.sh final-layout $(MAKE) --no-print-directory final-layout-check
 ci-neighbour:
 	@scripts/ci_step.sh neighbour $(MAKE) --no-print-directory neighbour-ports
+ci-gates:
+	@scripts/ci_step.sh gates $(MAKE) --no-print-directory gate-enables
+ci-hold:
+	@scripts/ci_step.sh hold $(MAKE) --no-print-directory hold-buffers
+ci-hops:
+	@scripts/ci_step.sh hops $(MAKE) --no-print-directory scan-hops
 ci-scan:
 	@scripts/ci_step.sh scan $(MAKE) --no-print-directory scan-check
 ci-equiv:

@@ -1,4 +1,5 @@
-# usage: LIBERTY="libs" NETLIST=v SYNTH_NETLIST=v SPEF=spef SDC=sdc CORNER=FF [HOLD_BUFFER_LIST=tsv] sta -no_splash -threads 4 -exit checks/hold_buffers.tcl
+# usage: LIBERTY="libs" NETLIST=v SYNTH_NETLIST=v SPEF=spef SDC=sdc CORNER=FF [HOLD_BUFFER_LIST=tsv]
+#   [HOLD_BUFFERS_MAX=n] [HOLD_SCAN_BUFFERS_MAX=n] sta -no_splash -threads 4 -exit checks/hold_buffers.tcl
 proc fail {what} {
   puts "FAIL hold buffers: $what"
   exit 1
@@ -317,7 +318,30 @@ if {$unconstrained} {
   puts [format "%d hold buffers lie on no constrained path at %s" $unconstrained $::env(CORNER)]
 }
 
+set scan_buffers 0
+foreach row $rows {
+  incr scan_buffers [lindex $row end]
+}
 puts ""
-puts [format "PASS hold buffers: %d of %d on constrained paths at %s" [expr {$total - $unconstrained}] $total \
-  $::env(CORNER)]
+puts [format "FIGURE hold_buffers_scan %d" $scan_buffers]
+puts [format "FIGURE hold_buffers_other %d" [expr {$total - $scan_buffers}]]
+
+# bounds
+set over {}
+if {[info exists ::env(HOLD_BUFFERS_MAX)] && $::env(HOLD_BUFFERS_MAX) ne ""} {
+  if {$total > $::env(HOLD_BUFFERS_MAX)} {
+    lappend over "$total hold buffers, more than $::env(HOLD_BUFFERS_MAX)"
+  }
+}
+if {[info exists ::env(HOLD_SCAN_BUFFERS_MAX)] && $::env(HOLD_SCAN_BUFFERS_MAX) ne ""} {
+  if {$scan_buffers > $::env(HOLD_SCAN_BUFFERS_MAX)} {
+    lappend over "$scan_buffers on scan hops, more than $::env(HOLD_SCAN_BUFFERS_MAX)"
+  }
+}
+if {[llength $over]} {
+  fail [join $over ", "]
+}
+
+puts [format "PASS hold buffers: %d of %d on constrained paths at %s, %d on scan hops" [expr {$total - $unconstrained}] \
+  $total $::env(CORNER) $scan_buffers]
 exit 0
