@@ -99,3 +99,12 @@ top = "hoc_tb"
 files = ["tb/hoc_tb.sv", "tb/hoc_tb_axil_monitor.sv", "tb/hoc_tb_stream_monitor.sv"]
 plusargs = ["+test=mixed"]
 defines = ["HOC_COLUMNS=9"]
+
+# goals of release 1.1 (specification, Clock gating and Scan)
+[[goal]]
+figure = "power_mw"
+max = 90
+
+[[goal]]
+figure = "cell_area_um2"
+max = 13899.9
