@@ -76,11 +76,13 @@ proc latency {pin clock_name} {
 # register and macro clock pins
 foreach clock_name $clocks {
   set sinks [all_registers -clock $clock_name -clock_pins]
+  set macro_pins {}
   foreach master [lsort -unique [lmap inst [$block getInsts] { $inst getMaster }]] {
     if {![$master isBlock]} continue
     foreach pin [get_pins -of_objects [get_cells -filter "ref_name == [$master getName]" *]] {
       if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
         lappend sinks $pin
+        lappend macro_pins [get_full_name $pin]
       }
     }
   }
@@ -107,6 +109,21 @@ foreach clock_name $clocks {
   figure ${clock_name}_insertion_min_ps [format %.1f $min]
   figure ${clock_name}_insertion_mean_ps [format %.1f $mean]
   figure ${clock_name}_insertion_spread_ps [format %.1f [expr {$max - $min}]]
+
+  # registers and macro pins apart, since the macros are clocked ahead on purpose
+  foreach kind {register macro} {
+    set part [dict filter $latencies script {pin value} {
+      expr {([lsearch -exact $macro_pins $pin] >= 0) == ($kind eq "macro")}
+    }]
+    if {![dict size $part]} continue
+    set part_values [dict values $part]
+    set part_mean [expr {[tcl::mathop::+ {*}$part_values] / [llength $part_values]}]
+    puts [format "%s %s pins: %d, max %.1f ps, min %.1f ps, mean %.1f ps" $clock_name $kind [llength $part_values] \
+      [tcl::mathfunc::max {*}$part_values] [tcl::mathfunc::min {*}$part_values] $part_mean]
+    figure ${clock_name}_${kind}_insertion_max_ps [format %.1f [tcl::mathfunc::max {*}$part_values]]
+    figure ${clock_name}_${kind}_insertion_min_ps [format %.1f [tcl::mathfunc::min {*}$part_values]]
+    figure ${clock_name}_${kind}_insertion_mean_ps [format %.1f $part_mean]
+  }
   set over [llength [lmap value $values { expr {$value > $limit ? 1 : [continue]} }]]
   if {$over} {
     fail "$clock_name: $over clock pins over $limit ps, the latest $latest at [format %.1f $max] ps"
