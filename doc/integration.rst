@@ -59,7 +59,7 @@ Clocks
 The block times every path between the two clocks at one core period, so any skew between them at the pins counts against those paths and must be kept small.
 
 The ISP and the display pipe balance their clock trees to 380 ps of insertion delay at SS, and this block's trees are aimed just under that cap.
-The insertion delays from the clock pins, on the routed parasitics of flow run 9 (runs/clock_tree_second.rst), are:
+The insertion delays from the clock pins, on the routed parasitics of release 1.1 (run record "Release 1.1"), are:
 
 .. list-table::
    :header-rows: 1
@@ -68,20 +68,20 @@ The insertion delays from the clock pins, on the routed parasitics of flow run 9
      - SS (0.63 V, 100 C)
      - FF (0.77 V, 0 C)
    * - ``clk`` registers, range
-     - 342.2 to 371.4 ps
-     - 203.5 to 220.0 ps
+     - 345.2 to 368.9 ps
+     - 198.2 to 214.9 ps
    * - ``clk`` registers, mean
-     - 356.0 ps
-     - 210.8 ps
+     - 353.4 ps
+     - 204.9 ps
    * - SRAM clock pins, range (clocked ahead on purpose)
-     - 331.6 to 356.3 ps
-     - 196.9 to 210.5 ps
+     - 332.7 to 351.4 ps
+     - 190.7 to 205.5 ps
    * - ``cfg_clk`` registers, range and mean
-     - 351.8 to 356.9 ps, mean 354.1 ps
-     - not measured separately
+     - 351.0 to 356.1 ps, mean 352.8 ps
+     - 202.1 to 206.1 ps, mean 203.8 ps
 
-The block's registers therefore see ``clk`` about 24 ps before the neighbours' registers at SS.
-The top level must deliver ``clk`` to this block's pin with the same latency as to the neighbours' clock pins, and ``cfg_clk`` with the same latency as ``clk``, and balance its tree to the block's mean of 356 ps (SS) rather than to the neighbours' 380 ps where it can.
+The block's registers therefore see ``clk`` about 27 ps before the neighbours' registers at SS.
+The top level must deliver ``clk`` to this block's pin with the same latency as to the neighbours' clock pins, and ``cfg_clk`` with the same latency as ``clk``, and balance its tree to the block's mean of 353 ps (SS) rather than to the neighbours' 380 ps where it can.
 
 Port timing
 -----------
@@ -174,10 +174,10 @@ Until ENABLE is set the block composites every pixel tile with a zero mask, so t
 Scan
 ----
 
-The block holds 16 scan chains of 1,373 to 1,374 flip-flops (21,983 in all, runs/signoff_closing.rst), from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the south edge, with ``scan_en`` selecting shift.
+The block holds 16 scan chains of 1,373 to 1,374 flip-flops (21,983 in all), from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the south edge, with ``scan_en`` selecting shift.
 The chains invert, because the kit's scan flip-flop has only an inverted output, and chain 0 passes from the ``cfg_clk`` registers to the ``clk`` registers through a lockup latch.
 Shift is timed at 100 MHz (a 10 ns period on both clocks) with every port driven and strobed within 3 ns, and ``scan_en`` must stay low in functional operation.
-The order of each chain is in build/hoc/flow/reports/scan_chains.txt of a flow run; no ATPG patterns come with this release.
+The chains are ordered by clock branch after the clock tree is built (specification, Scan), and the order of each chain is in build/hoc/flow/reports/scan_chains_tree.txt of a flow run; no ATPG patterns come with this release.
 
 Rates
 -----
@@ -212,18 +212,20 @@ Power
 -----
 
 The block has one supply, VDD (0.7 V nominal, 0.63 V at SS) and VSS, whose pins are the M8 straps (5.4 um pitch) and the M9 straps (21.6 um pitch) of its mesh.
-At the workload (bench run +test=workload, TT) it draws 146.2 mW, of which 106.8 mW is in the 14 SRAMs and 11.8 mW in the clock tree (runs/signoff_closing.rst).
+At the workload (bench run +test=workload, TT) it draws 83.2 mW, of which 43.6 mW is in the 14 SRAMs and 11.8 mW in the clock tree (run record "Release 1.1").
 The SRAMs' power is their Liberty power plus 3 mW for each ``fakeram_256x64`` and 1.5 mW for each ``fakeregfile_64x64``, both estimates.
+Each SRAM clock pin is gated by its own access enable, so it draws clock power only in the cycles that access it, 6.4% of the cycles on average in the workload.
 
-Measured from its own M9 pins, with every pin held at the supply along its whole length, the static drop at the workload is 11.5 mV on VDD (1.64% of 0.7 V, runs/signoff_closing.rst).
-At the highest activity that the block is estimated to reach (about 245 mW, with the array busy in every cycle on random data and the pixel streams at one beat a cycle), the drop on the layout of dad0af6 was 15.7 mV, 2.24% of 0.7 V, or 2.77% of 0.63 V at the same power (runs/ir_drop.rst), beside the mask store in the north-east corner.
+Measured from its own M9 pins, with every pin held at the supply along its whole length, the static drop at the workload is 9.1 mV on VDD (1.30% of 0.7 V, run record "Release 1.1").
+At the highest activity that the block was estimated to reach in release 1.0 (about 245 mW, with the array busy in every cycle on random data, the pixel streams at one beat a cycle and every SRAM clock pin toggling), the drop on the layout of dad0af6 was 15.7 mV, 2.24% of 0.7 V, or 2.77% of 0.63 V at the same power (run record "Static IR drop: sign-off against the flow's estimate"), beside the mask store in the north-east corner.
+The SRAM clock gates of release 1.1 lower that bound, but it was not analysed again.
 Of a 3% budget the block therefore uses up to 2.24% at 0.7 V, and the top-level grid keeps 0.76% (5.3 mV) up to the block's pins; at 0.63 V it keeps only 0.23% (1.5 mV).
 These shares hold only if the top level joins every M9 strap of both nets along its length; a feed at a few points or at a bump pitch was not analysed.
 
 Hand-off views
 --------------
 
-The block is released to chip integration as release 1.0 in the views below.
+The block is released to chip integration as release 1.1 in the views below.
 ``make views`` writes them from the routed database and the GDS of the flow's final stage into build/hoc/views, and rewrites a view only when its inputs change.
 The inputs and the folder can be given as ``VIEWS_DB``, ``VIEWS_GDS`` and ``VIEWS_DIR``.
 
@@ -318,5 +320,5 @@ Weaknesses that remain
 - At each tile boundary ``pass_tready`` and ``virt_tready`` are low for about 3 cycles at the display's average rate, and for 66 cycles at one beat a cycle, while the line buffer takes the next tile's first rows. The latency of every beat stays 6 cycles.
 - Where a hand edge runs almost along a tile border, the feathered mask can step by up to 150 across the border, against at most 17 inside a tile, because the ring values beyond a tile edge follow the edge pixel beside them.
 - The SRAM timing is typical-only with a 10% derate, and one SPEF serves both corners.
-- Most of the block's 6,077 hold buffers sit on scan shift hops between chain neighbours on different branches of the clock tree (runs/clock_tree_second.rst).
+- The 17 SRAM clock gates take their clock about 50 ps before the registers' mean, so their enables lose that much of the period. Each enable comes from registers through a short decode, with at least 93 ps of setup slack at SS in release 1.1, and a longer decode would need an enable computed a cycle early.
 - The sign-off DRC deck runs on 77 of the die's 384 windows a draw. Eight draws of the release layout (seeds 0 to 7) found no fault and together reached 237 windows, so 147 windows have not been checked (runs/review_draws.rst).

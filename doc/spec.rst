@@ -667,7 +667,11 @@ In ``shift`` every clock gate is open through its test enable and every scan flo
 Scan
 ----
 
-The flops are replaced by scan flops after the floorplan, and the chains are stitched by location after the first global placement, in a serpentine over vertical stripes from west to east.
+The flops are replaced by scan flops after the floorplan, and the chains are first stitched by location after the first global placement, in a serpentine over vertical stripes from west to east.
+Once the clock tree is built, and before the timing repair that follows it, the chains are stitched again by clock branch.
+Each clock is walked from its port through buffers and clock gates, and the flops are taken depth first: the flops of one leaf in sequence, then the leaves under one buffer, then the groups behind one clock gate, with the nearest subtree next at each level.
+The order is cut into the 16 chains, so a hop leaves a leaf, a buffer or a gate's group only where the walk has to.
+No flop moves.
 Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``.
 
 .. list-table::
@@ -688,6 +692,36 @@ The configuration domain has 200 to 400 flops, too few for a chain of its own wi
 The lockup latch is transparent while ``cfg_clk`` is low and sits beside the last configuration flop, so the core flop behind it sees the shifted bit half a cycle later, whatever the skew between the two clock trees.
 A chain that would end on a synchronizer's first stage has its last two flops swapped, because that stage would otherwise drive the ``scan_out`` port and its wire and lose settling time.
 A scan shift simulation passes a pattern through every chain.
+
+The order by clock branch came with release 1.1, because stitching by location alone left most hops between flops on different branches of the tree.
+Such a hop asks about 24 ps of hold at FF, since the 5% derate falls on the part of the two clock paths that the flops do not share and the 8 ps hold uncertainty comes on top, while two flops on one leaf differ by about 1.5 ps.
+In release 1.0, 4,320 of the 6,077 hold buffers sat on scan hops (run record "Clock tree aimed at the neighbours' arrival, and the port run of R13", section Hold buffers).
+A hop crosses a gate or an upper branch when its two flops are behind different clock gates, or behind one gate but meet above the buffer that drives their leaves.
+On the release 1.0 tree, 9,638 of the 21,967 hops crossed, and 323 do once the chains are ordered by clock branch (run record "Scan hops on the release 1.0 clock tree").
+About 220 gate groups must each be entered and left, so a few hundred crossings remain.
+The 323 crossings bound the hold buffers on scan hops, and 2,500 bound the hold buffers in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - bound
+     - release 1.1
+   * - hops crossing a gate or an upper branch
+     - 9,638
+     -
+     - 286
+   * - hold buffers on scan hops
+     - 4,320
+     - 323
+     - 93
+   * - hold buffers in all
+     - 6,077
+     - 2,500
+     - 1,509
+
+The release 1.1 figures are those of the routed layout (``make scan-hops``, and ``make hold-buffers`` at FF).
 
 Floorplan
 ---------
@@ -850,9 +884,15 @@ The tree builder balances the registers to a skew bound of 30 ps, which gives ab
 The rest is delay near the root, in buffers between the clock port and the tree, which move every sink alike.
 The default delay cell (BUFx4, about 26 ps) goes in while the estimated latest sink stays within 385 ps, and the last buffer is then set to whichever usable buffer cell of the library gives the largest step that still fits, so the last step is a few ps.
 Extraction reads the latest sink about 10 ps earlier than the placement estimate, so after routing the root buffers change threshold flavour (same footprint, no wire moved) until the latest sink is as close to 375 ps as those steps allow.
-Each SRAM clock pin is driven by a buffer of its own at the pin, fed from the tree net whose arrival puts the pin about 15 ps ahead of the registers' mean.
+Each SRAM clock pin is driven by its own clock gate (section Clock gating), which the tree script moves beside the pin and sizes up to ICGx8DC, and which is fed from the tree net whose arrival puts the pin about 15 ps ahead of the registers' mean.
 The lead is on purpose: the SRAM models need 50 ps of hold on every input at every corner, and with the macros clocked after the registers their inputs carried 872 hold buffers, while those inputs have 69 ps of setup to spare at SS and the read paths gain the lead.
-The routed figures at SS of flow run 9 in runs/clock_tree_second.rst are:
+The pin loads 25 fF, as much as a leaf net.
+Into that load an ICGx2 takes about 82 ps at SS, an ICGx2 followed by a BUFx12f at the pin 51 ps, and an ICGx8DC alone 35 ps, against 20 ps for the BUFx12f that drove each pin in release 1.0.
+With the ICGx8DC the feed that gives the lead still lies within 60 um of the pin.
+The gates are taken off the clock nets before the tree is built, so the tree builder does not give them a tree of their own, and each gate's stage is measured at its pin before its feed net is chosen.
+The gate's clock arrives about 50 ps ahead of the registers' mean, and its enable setup is taken at that edge.
+Each enable comes from registers through a short decode, and no enable needed to be computed a cycle early: the worst macro gate enable has 93.2 ps of setup slack at SS and 107.4 ps of hold slack at FF (``make gate-enables``).
+The routed figures at SS of release 1.1 (``make insertion-check`` on the routed parasitics) are:
 
 .. list-table::
    :header-rows: 1
@@ -862,17 +902,17 @@ The routed figures at SS of flow run 9 in runs/clock_tree_second.rst are:
      - latest
      - mean
    * - ``clk`` registers (21,673 clock pins)
-     - 342.2 ps
-     - 371.4 ps
-     - 356.0 ps
+     - 345.2 ps
+     - 368.9 ps
+     - 353.4 ps
    * - SRAM clock pins (17)
-     - 331.6 ps
-     - 356.3 ps
-     - 340.7 ps
-   * - ``cfg_clk`` registers
-     - 351.8 ps
-     - 356.9 ps
-     - 354.1 ps
+     - 332.7 ps
+     - 351.4 ps
+     - 340.8 ps
+   * - ``cfg_clk`` registers (311 clock pins)
+     - 351.0 ps
+     - 356.1 ps
+     - 352.8 ps
 
 ``cfg_clk`` enters on the north edge beside ``axil_``, and its root delay is set so that its mean equals the mean of ``clk``, because the settings cross from its registers to the core's and any difference of the two trees there is made up with hold buffers.
 
