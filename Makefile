@@ -114,10 +114,10 @@ gate-enables: build/hoc/final/hoc.v
 	done; exit $$status
 
 # hold buffers of the routed netlist by the clock branches that they repair, at FF, against the bounds of
-# release 1.1: 2,500 in all, and on scan hops no more than the 323 hops that cross a clock gate or an upper
-# branch once the chains are ordered by clock branch on the release 1.0 tree (specification, Scan)
+# release 1.1 (specification, Scan)
 HOLD_BUFFERS_MAX ?= 2500
 HOLD_SCAN_BUFFERS_MAX ?= 323
+HOLD_THREADS ?= 4
 
 .PHONY: hold-buffers
 hold-buffers: build/hoc/final/hoc.v
@@ -125,13 +125,14 @@ hold-buffers: build/hoc/final/hoc.v
 		SPEF=build/hoc/flow/results/6_final.spef SDC=constraints/func.sdc CORNER=FF \
 		HOLD_BUFFER_LIST=build/hold_buffers_FF.tsv \
 		HOLD_BUFFERS_MAX=$(HOLD_BUFFERS_MAX) HOLD_SCAN_BUFFERS_MAX=$(HOLD_SCAN_BUFFERS_MAX) \
-		sta -no_splash -threads 4 -exit checks/hold_buffers.tcl > build/hold_buffers_FF.log 2>&1; status=$$?; \
+		sta -no_splash -threads $(HOLD_THREADS) -exit checks/hold_buffers.tcl > build/hold_buffers_FF.log 2>&1; status=$$?; \
 		grep -E '^(FIGURE|PASS|FAIL)' build/hold_buffers_FF.log; exit $$status
 
-# scan shift hops by the clock paths of their two flops; MAX_CROSSING may bound the hops across a clock
-# gate or an upper branch
+# scan shift hops by the clock paths of their two flops, with the hops across a clock gate or an upper
+# branch bounded by the count on the release 1.0 tree
 .PHONY: scan-hops
 SCAN_HOPS_DEF ?= build/hoc/final/hoc.def
+MAX_CROSSING ?= 323
 SCAN_HOPS_LOG ?= build/scan_hops.log
 scan-hops: $(SCAN_HOPS_DEF)
 	@mkdir -p $(dir $(SCAN_HOPS_LOG))
@@ -261,7 +262,7 @@ ci-neighbour:
 ci-gates:
 	@scripts/ci_step.sh gates $(MAKE) --no-print-directory gate-enables
 ci-hold:
-	@scripts/ci_step.sh hold $(MAKE) --no-print-directory hold-buffers
+	@scripts/ci_step.sh hold $(MAKE) --no-print-directory hold-buffers HOLD_THREADS=1
 ci-hops:
 	@scripts/ci_step.sh hops $(MAKE) --no-print-directory scan-hops
 ci-scan:

@@ -31,6 +31,9 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
     }
   }
 }
+if {$::env(CORNER) ni {SS FF}} {
+  fail "CORNER is $::env(CORNER), not SS or FF"
+}
 if {[llength $gates] != $::env(MACRO_GATES)} {
   fail "[llength $gates] clock gates drive macro pins, not $::env(MACRO_GATES)"
 }
@@ -40,7 +43,10 @@ set delay [expr {$::env(CORNER) eq "FF" ? "min" : "max"}]
 set worst {}
 set worst_slack inf
 foreach gate $gates {
-  set enable [get_pins [get_full_name $gate]/ENA]
+  set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+  if {[llength $enable] != 1} {
+    fail "[get_full_name $gate] has no enable pin"
+  }
   set slack [get_property $enable [expr {$delay eq "max" ? "slack_max" : "slack_min"}]]
   if {![string is double -strict $slack] || abs($slack) > 1e6} {
     fail "[get_full_name $enable] has no $delay path"

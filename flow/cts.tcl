@@ -39,4 +39,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set macros [llength [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? 1 : [continue]} }]]
+set gated_macros [llength [lsort -unique [lmap pin $::tree_macro_pins { lindex $pin 0 }]]]
+if {$gated_macros != $macros} {
+  error "cts: $gated_macros of $macros macros have a clock gate on their clock pins"
+}
 utl::info FLW 910 "[llength $::tree_macro_pins] macro clock gates taken off the clock nets"

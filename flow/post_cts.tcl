@@ -96,7 +96,6 @@ foreach pin $::tree_macro_pins {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
 
   # gate at the pin, on the nearest feed for a first measure of its stage
   set gate [$block findInst $gate_name]
