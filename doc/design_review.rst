@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it to find faults they could show.
 Findings R1 to R12 come from the first review and R13 to R18 from a second review of the plan after the first fixes.
-Findings R19 to R21 come from the review of the plan of release 1.1 (SRAM clock gating and scan order by clock branch), made with the release 1.0 run records and single facts checked in the RTL and the clock tree scripts; it found no fault in ordinary operation.
+Findings R19 to R21 come from the review of the plan of release 1.1 (SRAM clock gating and scan order by clock branch), which had the release 1.0 run records as well and found no fault in ordinary operation.
 Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the bench run or layout run that covers it.
 Bench runs are named by their plusarg.
 
@@ -112,14 +112,14 @@ Bench runs are named by their plusarg.
      - Each gate stands beside its pin as an ICGx8DC (35 ps into the pin, against 82 ps for an ICGx2), fed from the tree net that its measured stage selects, so the SRAMs keep a lead of about 13 ps and every pin stays within 375 ps. The tree script finds the macro pins behind their gates. The enable setup is taken at the gate's early clock, and no enable needed computing a cycle early (specification, sections Clock gating and Clock tree).
      - routed insertion check (every pin 332.7 to 368.9 ps), neighbour port run (input setup +11.92 ps at SS), ``make gate-enables`` (+93.2 ps setup at SS, +107.4 ps hold at FF), sign-off slack in both modes
    * - R20
-     - Scan hops ordered from later to earlier leaves: a cross-branch hop asks about 24 ps of hold (8 ps uncertainty and about 14.5 ps of derate on the unshared clock path) against a neighbour skew of 1.5 ps, so reversing it gains about 3 ps, while the registers' spread at FF is only 16.5 ps. A bound of 500 scan-hop buffers had no derivation, and at least 2 x 220 - 32 = 408 hops must cross a clock gate.
+     - Scan hops ordered from later to earlier leaves. A cross-branch hop asks about 24 ps of hold (8 ps uncertainty and about 14.5 ps of derate on the unshared clock path) against a neighbour skew of 1.5 ps, so reversing it gains about 3 ps, while the registers' spread at FF is only 16.5 ps. A bound of 500 scan-hop buffers had no derivation, and at least 2 x 220 - 32 = 408 hops must cross a clock gate.
      - medium
-     - The chains are stitched again after the tree, ordered by shared clock path (leaf, then buffer, then gate). The crossing hops counted on the release 1.0 tree (323) set the bound for hold buffers on scan hops, below 700 (specification, section Scan).
+     - The chains are stitched again after the tree, ordered by shared clock path (leaf, then buffer, then gate). The crossing hops counted on the release 1.0 tree (323) set the bound for hold buffers on scan hops, below 700 (specification, section Scan). The count came out below the 408 estimated here, because the hop that leaves one gate's group enters the next one's.
      - ``make scan-hops`` and ``make hold-buffers`` on the routed layout (286 crossings, 93 of 1,509 hold buffers on scan hops), the layout check of chains and slices, the scan shift simulation through every chain
    * - R21
-     - The power estimate took 666 + 49 + 8 weight reads a tile, where the specification gives 738 weight-load reads and one sigmoid read for each of the 256 logits, 1,043 in all. With about 4.1 mW a clock pin, the clock-pin power falls to about 6.2 mW in steady state and 4.4 mW over the bench run, and the block to about 81 mW, not 90 to 100 mW.
+     - The power estimate took 666 + 49 + 8 weight reads a tile, where the specification gives 738 weight-load reads, 49 parameter reads and one sigmoid read for each of the 256 logits, 1,043 in all. With about 4.1 mW a clock pin, the clock-pin power falls to about 6.2 mW in steady state and 4.4 mW over the bench run, and the block to about 81 mW, not 90 to 100 mW.
      - low
-     - The duty table was corrected, the goal set at 90 mW, and each pin's duty measured in the workload and the prediction recorded before the layout run (run record "Macro clock gating, duty and predicted power": 4.29 mW of pin power, 83.1 mW for the block, since 1.85 mW of the 69.3 mW was leakage and data pins).
+     - The duty table was corrected, the goal set at 90 mW, and each pin's duty measured in the workload and the prediction recorded before the layout run (run record "Macro clock gating, duty and predicted power", with 4.29 mW of pin power and 83.1 mW for the block, since 1.85 mW of the 69.3 mW was leakage and data pins).
      - sign-off power in the workload against the prediction (83.2 mW, of which 4.31 mW on the gated pins)
 
 Weaknesses that remain

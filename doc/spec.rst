@@ -690,7 +690,7 @@ Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``.
 
 The configuration domain has 200 to 400 flops, too few for a chain of its own within 5% of chains of about 1,000.
 The lockup latch is transparent while ``cfg_clk`` is low and sits beside the last configuration flop, so the core flop behind it sees the shifted bit half a cycle later, whatever the skew between the two clock trees.
-A chain that would end on a synchronizer's first stage has its last two flops swapped, because that stage would otherwise drive the ``scan_out`` port and its wire and lose settling time.
+A chain that would end on a synchronizer's first stage ends instead on the nearest flop before it that is none, because that stage would otherwise drive the ``scan_out`` port and its wire and lose settling time.
 A scan shift simulation passes a pattern through every chain.
 
 The order by clock branch came with release 1.1, because stitching by location alone left most hops between flops on different branches of the tree.
@@ -699,7 +699,8 @@ In release 1.0, 4,320 of the 6,077 hold buffers sat on scan hops (run record "Cl
 A hop crosses a gate or an upper branch when its two flops are behind different clock gates, or behind one gate but meet above the buffer that drives their leaves.
 On the release 1.0 tree, 9,638 of the 21,967 hops crossed, and 323 do once the chains are ordered by clock branch (run record "Scan hops on the release 1.0 clock tree").
 About 220 gate groups must each be entered and left, so a few hundred crossings remain.
-The 323 crossings bound the hold buffers on scan hops, and 2,500 bound the hold buffers in all:
+Release 1.1 allows at most 700 hold buffers on scan hops and no more than the counted crossings, so the 323 crossings bound them, and it allows 2,500 hold buffers in all.
+Its other goals are at most 90 mW in the workload and a standard-cell area below 13,900 um2, with every target of release 1.0 still met.
 
 .. list-table::
    :header-rows: 1
@@ -884,14 +885,14 @@ The tree builder balances the registers to a skew bound of 30 ps, which gives ab
 The rest is delay near the root, in buffers between the clock port and the tree, which move every sink alike.
 The default delay cell (BUFx4, about 26 ps) goes in while the estimated latest sink stays within 385 ps, and the last buffer is then set to whichever usable buffer cell of the library gives the largest step that still fits, so the last step is a few ps.
 Extraction reads the latest sink about 10 ps earlier than the placement estimate, so after routing the root buffers change threshold flavour (same footprint, no wire moved) until the latest sink is as close to 375 ps as those steps allow.
-Each SRAM clock pin is driven by its own clock gate (section Clock gating), which the tree script moves beside the pin and sizes up to ICGx8DC, and which is fed from the tree net whose arrival puts the pin about 15 ps ahead of the registers' mean.
+Each SRAM clock pin is driven by its own clock gate (section Clock gating), which the tree script moves beside the pin and sizes up to ICGx8DC, and which is fed from the tree net whose arrival puts the pin about 13 ps ahead of the registers' mean (TREE_MACRO_LEAD aims at 20 ps by the placement estimate, which extraction reads shorter).
 The lead is on purpose: the SRAM models need 50 ps of hold on every input at every corner, and with the macros clocked after the registers their inputs carried 872 hold buffers, while those inputs have 69 ps of setup to spare at SS and the read paths gain the lead.
 The pin loads 25 fF, as much as a leaf net.
 Into that load an ICGx2 takes about 82 ps at SS, an ICGx2 followed by a BUFx12f at the pin 51 ps, and an ICGx8DC alone 35 ps, against 20 ps for the BUFx12f that drove each pin in release 1.0.
 With the ICGx8DC the feed that gives the lead still lies within 60 um of the pin.
 The gates are taken off the clock nets before the tree is built, so the tree builder does not give them a tree of their own, and each gate's stage is measured at its pin before its feed net is chosen.
 The gate's clock arrives about 50 ps ahead of the registers' mean, and its enable setup is taken at that edge.
-Each enable comes from registers through a short decode, and no enable needed to be computed a cycle early: the worst macro gate enable has 93.2 ps of setup slack at SS and 107.4 ps of hold slack at FF (``make gate-enables``).
+Each enable comes from registers through a short decode, and no enable needed to be computed a cycle early, since the worst macro gate enable has 93.2 ps of setup slack at SS and 107.4 ps of hold slack at FF (``make gate-enables``).
 The routed figures at SS of release 1.1 (``make insertion-check`` on the routed parasitics) are:
 
 .. list-table::

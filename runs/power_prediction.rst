@@ -14,7 +14,7 @@ The figures below come from an export of commit f953f55 with the new target and 
 Its RTL, models and constraints are those of release 1.0 (fc2ea61), and only the bench has changed since.
 The run lasts 226,048 clock edges (153,260 ns), 226,023 of them after reset release, and no enable is high during reset.
 Duty is given over the whole run, which the sign-off power averages over.
-The same counts came out on the working tree with the gated wrappers of release 1.1, which were not yet committed.
+The same counts come out with the gated wrappers of release 1.1 (commit 5eff742).
 
 .. list-table::
    :header-rows: 1

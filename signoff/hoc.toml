@@ -100,7 +100,7 @@ files = ["tb/hoc_tb.sv", "tb/hoc_tb_axil_monitor.sv", "tb/hoc_tb_stream_monitor.
 plusargs = ["+test=mixed"]
 defines = ["HOC_COLUMNS=9"]
 
-# goals of release 1.1 (specification, Clock gating and Scan)
+# goals of release 1.1 (specification, Scan)
 [[goal]]
 figure = "power_mw"
 max = 90
