@@ -14,3 +14,8 @@ clock_tree_second,2026-12-23,ca58f57,final,12.6,0,6.7,0,0,,,"flow run 9: clk reg
 signoff_closing,2026-12-23,c2700c4,whole sign-off,12.6,0,6.7,0,0,79401,14085,"make signoff from a clean clone: SIGNOFF PASS, 28 passed, 6 not applicable; every own check and the views check pass; IR 1.64% at 146.2 mW; SLVT 9.38%; mutants 28/30, 20/20; 71.5 min"
 release_1_0,2026-12-23,fc2ea61,release sign-off,12.6,0,6.7,0,0,79401,14085,"signoff --release: SIGNOFF PASS, 29 passed; rebuild from a fresh clone equal byte for byte, SIGNOFF PASS and VIEWS CHECK PASS in 84 min"
 review_draws,2026-12-23,8fb606e,mutant and DRC draws,,,,,0,,,"mutant draws of seeds 0 to 4 and 7 after the bench changes: 27 or 28 of 30 and 18 to 20 of 20 (before: 26 to 28 and 16 to 20); 10 survivors caught by new cases; coverage 100/99.8 (own bench 99.2/98.8); gatesim passes; DRC seeds 1 to 7 on the release layout all pass, 237 of 384 windows reached by eight draws"
+r11_flow1,2026-12-23,5eff742,final,17.2,0,5.11,0,,,,"release 1.1 flow run 1 (tree script not committed): ICGx2 with a BUFx12f at each SRAM pin, 53 ps stage; SRAM pins 26 to 39 ps after the registers' mean by the estimate"
+r11_flow2,2026-12-23,5eff742,final,15.56,0,6.10,0,,78921,14112.5,"run 2 (tree script not committed): ICGx8DC alone, 36 ps stage; every clock pin within 370.3 ps; neighbour input setup +19.51 ps; 5,198 hold buffers, 3,825 on scan hops"
+r11_hold_cells,2026-12-23,5eff742,final,11.64,0,5.27,0,,,13969.3,"trial on run 2 with HB1xp67 to HB4xp67 allowed in repair: 5,739 hold buffers, 63 um2 less area; not kept"
+r11_flow3,2026-12-23,64a2462,final,6.17,0,5.91,0,0,74787,13851.5,"run 3: chains stitched again by clock branch after the tree; 1,509 hold buffers, 93 on scan hops; 286 crossing hops; SRAM pins 332.7 to 351.4 ps, registers 345.2 to 368.9 ps; gate enables +93.2 ps setup at SS"
+r11_partial,2026-12-23,64a2462,sign-off slack electrical clocks power ir,7.4,0,5.9,,,,,"signoff run --only slack,electrical,clocks,power,ir on run 3: all PASS, 83.21 mW (predicted 83.1), IR drop 1.30%"

@@ -1,16 +1,16 @@
 name,figure,value
 hoc,bench_latency_cycles,6
 hoc,bench_tile_cycles,40216
-hoc,cell_area_um2,14085.2
+hoc,cell_area_um2,13851.5
 hoc,core_area_um2,34292.2
 hoc,die_area_um2,35943.8
 hoc,excepted_endpoints,8
 hoc,exceptions,10
-hoc,hold_slack_ns,0.006713
+hoc,hold_slack_ns,0.00594
 hoc,max_delays_ns,2.0339
 hoc,period_ns,0.677965
-hoc,power_mw,146.228
-hoc,setup_slack_ns,0.012571
-hoc,synth_cells,68824
-hoc,timed_endpoints,89294
-hoc,wire_length_um,573824
+hoc,power_mw,83.2106
+hoc,setup_slack_ns,0.007362
+hoc,synth_cells,69071
+hoc,timed_endpoints,89328
+hoc,wire_length_um,533508
