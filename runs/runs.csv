@@ -19,3 +19,6 @@ r11_flow2,2026-12-23,5eff742,final,15.56,0,6.10,0,,78921,14112.5,"run 2 (tree sc
 r11_hold_cells,2026-12-23,5eff742,final,11.64,0,5.27,0,,,13969.3,"trial on run 2 with HB1xp67 to HB4xp67 allowed in repair: 5,739 hold buffers, 63 um2 less area; not kept"
 r11_flow3,2026-12-23,64a2462,final,6.17,0,5.91,0,0,74787,13851.5,"run 3: chains stitched again by clock branch after the tree; 1,509 hold buffers, 93 on scan hops; 286 crossing hops; SRAM pins 332.7 to 351.4 ps, registers 345.2 to 368.9 ps; gate enables +93.2 ps setup at SS"
 r11_partial,2026-12-23,64a2462,sign-off slack electrical clocks power ir,7.4,0,5.9,,,,,"signoff run --only slack,electrical,clocks,power,ir on run 3: all PASS, 83.21 mW (predicted 83.1), IR drop 1.30%"
+r11_closing,2026-12-23,29a241e,whole sign-off,7.4,0,5.9,0,0,74787,13851.5,"make signoff from a clean clone: SIGNOFF PASS, 28 passed, 6 not applicable; every own check and the views check pass; 83.21 mW; IR 1.30%; 1,509 hold buffers, 93 on scan hops; mutants 28/30, 20/20; 48.5 min"
+r11_ci,2026-12-23,0a0a445,CI,,,,,,,,"CI in a clean clone with HOME unset: 25 of 25 steps pass in 17.1 min beside the closing and release runs"
+r11_release,2026-12-23,ad3eae8,release sign-off,7.4,0,5.9,0,0,74787,13851.5,"signoff --release: SIGNOFF PASS, 29 passed, record 17 of 17 against the closing run; routed DEF of ad3eae8 equal byte for byte to the closing run's; 25.8 min"
