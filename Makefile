@@ -7,6 +7,7 @@ RTL := rtl/hoc_pkg.sv $(filter-out rtl/hoc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MODELS := $(wildcard sim/*.v)
 BENCH := $(sort $(wildcard tb/*.sv))
 SIM_ROOT ?= build/sim
+SIM_PLUSARGS ?=
 SIM_DIR := $(SIM_ROOT)/columns$(COLUMNS)
 
 .PHONY: all lint sim sim-columns
@@ -28,7 +29,7 @@ $(SIM_DIR):
 # TEST=name runs one test, otherwise every test runs
 sim: $(SIM_DIR)/hoc_tb
 	@status=0; for test in $(or $(TEST),$(TESTS)); do \
-		$(SIM_DIR)/hoc_tb +test=$$test > $(SIM_DIR)/$$test.log 2>&1; \
+		$(SIM_DIR)/hoc_tb +test=$$test $(SIM_PLUSARGS) > $(SIM_DIR)/$$test.log 2>&1; \
 		result=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/$$test.log | tail -1); \
 		echo "$$test: $${result:-no verdict}"; \
 		[ "$$result" = "BENCH PASS" ] || status=1; \
@@ -60,6 +61,65 @@ duty: $(DUTY_DIR)/hoc_tb
 	$(DUTY_DIR)/hoc_tb +test=workload > $(DUTY_DIR)/workload.log 2>&1 || status=1; \
 	tests/duty/duty_report.sh $(DUTY_DIR)/workload.log tests/duty/pins.txt || status=1; \
 	exit $$status
+
+# ECO 1: the patch set of eco/ applied to a copy of the sources, which keeps the time stamp of every file
+# whose content stays
+ECO_SRC := build/eco1/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl sim tb model tests design.json
+ECO_TESTS := no_return
+ECO_RTL = $(ECO_SRC)/rtl/hoc_pkg.sv $(filter-out $(ECO_SRC)/rtl/hoc_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
+
+.PHONY: eco-sources eco-sim
+eco-sources:
+	@rm -rf $(ECO_SRC).new
+	@mkdir -p $(ECO_SRC).new
+	@cp -r $(ECO_COPIED) $(ECO_SRC).new/
+	@for patch in $(ECO_PATCHES); do \
+		patch -p1 -d $(ECO_SRC).new --batch --forward --fuzz=0 --no-backup-if-mismatch -r - -s < $$patch \
+			|| { echo "eco-sources: $$patch does not apply"; exit 1; }; \
+	done
+	@python3 scripts/eco_design.py $(ECO_SRC).new/design.json $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/
+	@rm -rf $(ECO_SRC).new
+	@echo "eco-sources: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
+
+# the patched bench on the patched RTL; TEST=name runs one test
+eco-sim: eco-sources
+	@$(MAKE) --no-print-directory sim SIM_ROOT=build/eco1/sim RTL="$(ECO_RTL)" \
+		MODELS="$(wildcard $(ECO_SRC)/sim/*.v)" BENCH="$(sort $(wildcard $(ECO_SRC)/tb/*.sv))" \
+		TESTS="$(TESTS) $(ECO_TESTS)" SIM_PLUSARGS=+cases=$(ECO_SRC)/tests/cases/
+
+# the patched model's own checks, and its generator, which must remake every locked case byte for byte and
+# the new case as the patches hold it
+ECO_CASES := build/eco1/cases
+ECO_LOCKED_CASES := edges8 full16 mixed seam
+
+.PHONY: eco-model eco-cases eco-sim-columns
+eco-model: eco-sources
+	python3 $(ECO_SRC)/model/test_model.py
+
+eco-cases: eco-sources
+	@rm -rf $(ECO_CASES)
+	@python3 $(ECO_SRC)/model/gen_cases.py --out $(ECO_CASES) > $(ECO_CASES).log 2>&1 \
+		|| { tail -5 $(ECO_CASES).log; echo "eco-cases: the generator stopped"; exit 1; }
+	@status=0; for case in $(ECO_LOCKED_CASES); do \
+		diff -rq tests/cases/$$case $(ECO_CASES)/$$case || { echo "eco-cases: $$case differs from the locked case"; status=1; }; \
+	done; \
+	diff -rq -x README.rst $(ECO_SRC)/tests/cases $(ECO_CASES) || { echo "eco-cases: the patched cases differ from the generator's"; status=1; }; \
+	[ $$status = 0 ] && echo "eco-cases: $(ECO_LOCKED_CASES) identical to the locked cases, $(ECO_TESTS) to the patched one"; \
+	exit $$status
+
+# test mixed at both ends of the COLUMNS range on the patched sources
+ECO_SIM_ROOT ?= build/eco1/sim
+eco-sim-columns: eco-sources
+	@status=0; for columns in 3 9; do \
+		echo "COLUMNS=$$columns"; \
+		$(MAKE) --no-print-directory sim COLUMNS=$$columns TEST=mixed SIM_ROOT=$(ECO_SIM_ROOT) RTL="$(ECO_RTL)" \
+			MODELS="$(wildcard $(ECO_SRC)/sim/*.v)" BENCH="$(sort $(wildcard $(ECO_SRC)/tb/*.sv))" \
+			SIM_PLUSARGS=+cases=$(ECO_SRC)/tests/cases/ || status=1; \
+	done; exit $$status
 
 # project checks on the placed layout
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
