@@ -121,6 +121,58 @@ eco-sim-columns: eco-sources
 			SIM_PLUSARGS=+cases=$(ECO_SRC)/tests/cases/ || status=1; \
 	done; exit $$status
 
+# release 1.2, ECO 1 on the routed database of release 1.1 that make final builds: the patched sources and
+# their synthesis (the sign-off's reference), the layout stage and its hand-off views
+ECO_LAYOUT := build/eco1/layout
+ECO_VIEWS := VIEWS_DB=$(ECO_LAYOUT)/flow/results/6_final.odb VIEWS_GDS=$(ECO_LAYOUT)/final/hoc.gds \
+	VIEWS_DIR=build/eco1/views VIEWS_DEF=$(ECO_LAYOUT)/final/hoc.def
+
+.PHONY: eco eco-views eco-views-check eco-project-checks
+eco:
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco-layout
+
+eco-views:
+	$(MAKE) --no-print-directory views $(ECO_VIEWS)
+
+eco-views-check:
+	$(MAKE) --no-print-directory views-check $(ECO_VIEWS)
+
+# The project's own checks on the ECO layout. Its scan chains, slices and floorplan reports are those of
+# release 1.1, which the ECO keeps.
+eco-project-checks:
+	checks/route_drc.sh $(ECO_LAYOUT)/flow/reports eco1_drc.rpt
+	$(MAKE) --no-print-directory eco-timing
+	$(MAKE) --no-print-directory final-layout-check FINAL_LAYOUT_DEF=$(ECO_LAYOUT)/final/hoc.def
+	$(MAKE) --no-print-directory insertion-check INSERTION_DEF=$(ECO_LAYOUT)/final/hoc.def \
+		INSERTION_SPEF=$(ECO_LAYOUT)/final/hoc.spef LIMIT_PS=375
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(ECO_LAYOUT)/final/hoc.v SCAN_DIR=build/eco1/scan
+	$(MAKE) --no-print-directory neighbour-ports CHECK_NETLIST=$(ECO_LAYOUT)/final/hoc.v \
+		CHECK_SPEF=$(ECO_LAYOUT)/final/hoc.spef
+	$(MAKE) --no-print-directory gate-enables CHECK_NETLIST=$(ECO_LAYOUT)/final/hoc.v \
+		CHECK_SPEF=$(ECO_LAYOUT)/final/hoc.spef
+	$(MAKE) --no-print-directory hold-buffers CHECK_NETLIST=$(ECO_LAYOUT)/final/hoc.v \
+		CHECK_SPEF=$(ECO_LAYOUT)/final/hoc.spef
+	$(MAKE) --no-print-directory scan-hops SCAN_HOPS_DEF=$(ECO_LAYOUT)/final/hoc.def \
+		SCAN_HOPS_LOG=build/eco1/scan_hops.log
+	$(MAKE) --no-print-directory xprop XPROP_DIR=build/eco1/xprop XPROP_SOURCES="$(ECO_RTL) $(MODELS)"
+	$(MAKE) --no-print-directory eco-equiv
+	$(MAKE) --no-print-directory eco-cases
+	$(MAKE) --no-print-directory eco-model
+
+# Runs that must fail, recorded once (runs, ECO 1): the patched bench's new case on the RTL of release 1.1,
+# and the locked bench on the ECO's RTL, which fails at its ID reads alone.
+.PHONY: eco-new-case-on-release eco-locked-bench-on-eco
+eco-new-case-on-release: eco-sources
+	-@$(MAKE) --no-print-directory sim SIM_ROOT=build/eco1/sim-release BENCH="$(sort $(wildcard $(ECO_SRC)/tb/*.sv))" \
+		TEST=$(ECO_TESTS) SIM_PLUSARGS=+cases=$(ECO_SRC)/tests/cases/
+	@grep -hE 'BENCH FAIL|error|differ' build/eco1/sim-release/columns$(COLUMNS)/$(ECO_TESTS).log | head -20
+
+eco-locked-bench-on-eco: eco-sources
+	-@$(MAKE) --no-print-directory sim SIM_ROOT=build/eco1/sim-locked RTL="$(ECO_RTL)"
+	@grep -hcE 'register 0x0000 reads|ID reads' build/eco1/sim-locked/columns$(COLUMNS)/*.log | paste -sd+ | bc \
+		| sed 's/^/ID read failures: /'
+
 # project checks on the placed layout
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -134,7 +186,8 @@ layout-check: build/hoc/flow/place.def
 	$(LAYOUT_CHECK) SCAN_CHAIN_REPORT=build/hoc/flow/reports/scan_chains.txt $(LAYOUT_CHECK_RUN)
 
 # the same checks on the routed layout, with the chains as stitched again after the clock tree
-final-layout-check: build/hoc/final/hoc.def
+FINAL_LAYOUT_DEF ?= build/hoc/final/hoc.def
+final-layout-check: $(FINAL_LAYOUT_DEF)
 	$(LAYOUT_CHECK) SCAN_CHAIN_REPORT=build/hoc/flow/reports/scan_chains_tree.txt $(LAYOUT_CHECK_RUN)
 
 LAYOUT_CHECK = LAYOUT_DEF=$< LAYOUT_LEFS="$(LAYOUT_LEFS)" FLOW_CONFIG=flow/config.mk \
@@ -148,12 +201,15 @@ corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,\
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 NEIGHBOUR_ARRIVAL_PS ?= 380
+# the routed netlist and its parasitics that the timing checks below read; an ECO gives its own
+CHECK_NETLIST ?= build/hoc/final/hoc.v
+CHECK_SPEF ?= build/hoc/flow/results/6_final.spef
 
 .PHONY: neighbour-ports
-neighbour-ports: build/hoc/final/hoc.v
+neighbour-ports: $(CHECK_NETLIST)
 	@status=0; mean=0; for corner in SS FF; do \
 		libs="$(call corner_libs,SS)"; [ $$corner = FF ] && libs="$(call corner_libs,FF)"; \
-		LIBERTY="$$libs" NETLIST=$< SPEF=build/hoc/flow/results/6_final.spef SDC=constraints/func.sdc \
+		LIBERTY="$$libs" NETLIST=$< SPEF=$(CHECK_SPEF) SDC=constraints/func.sdc \
 		CORNER=$$corner NEIGHBOUR_ARRIVAL_PS=$(NEIGHBOUR_ARRIVAL_PS) NEIGHBOUR_SS_MEAN_PS=$$mean \
 		sta -no_splash -exit checks/neighbour_ports.tcl > build/neighbour_$$corner.log 2>&1 || status=1; \
 		grep -E '^(FIGURE|PASS|FAIL)' build/neighbour_$$corner.log || { echo "FAIL neighbour ports: no result at $$corner"; status=1; }; \
@@ -164,10 +220,10 @@ neighbour-ports: build/hoc/final/hoc.v
 MACRO_GATES ?= 17
 
 .PHONY: gate-enables
-gate-enables: build/hoc/final/hoc.v
+gate-enables: $(CHECK_NETLIST)
 	@status=0; for corner in SS FF; do \
 		libs="$(call corner_libs,SS)"; [ $$corner = FF ] && libs="$(call corner_libs,FF)"; \
-		LIBERTY="$$libs" NETLIST=$< SPEF=build/hoc/flow/results/6_final.spef \
+		LIBERTY="$$libs" NETLIST=$< SPEF=$(CHECK_SPEF) \
 		SDC=constraints/func.sdc CORNER=$$corner MACRO_GATES=$(MACRO_GATES) \
 		sta -no_splash -exit checks/gate_enables.tcl > build/gate_enables_$$corner.log 2>&1 || status=1; \
 		grep -E '^(FIGURE|PASS|FAIL)' build/gate_enables_$$corner.log || { echo "FAIL gate enables: no result at $$corner"; status=1; }; \
@@ -180,9 +236,9 @@ HOLD_SCAN_BUFFERS_MAX ?= 323
 HOLD_THREADS ?= 4
 
 .PHONY: hold-buffers
-hold-buffers: build/hoc/final/hoc.v
+hold-buffers: $(CHECK_NETLIST)
 	LIBERTY="$(call corner_libs,FF)" NETLIST=$< SYNTH_NETLIST=build/hoc/synth/hoc.v \
-		SPEF=build/hoc/flow/results/6_final.spef SDC=constraints/func.sdc CORNER=FF \
+		SPEF=$(CHECK_SPEF) SDC=constraints/func.sdc CORNER=FF \
 		HOLD_BUFFER_LIST=build/hold_buffers_FF.tsv \
 		HOLD_BUFFERS_MAX=$(HOLD_BUFFERS_MAX) HOLD_SCAN_BUFFERS_MAX=$(HOLD_SCAN_BUFFERS_MAX) \
 		sta -no_splash -threads $(HOLD_THREADS) -exit checks/hold_buffers.tcl > build/hold_buffers_FF.log 2>&1; status=$$?; \
@@ -206,6 +262,7 @@ scan-hops: $(SCAN_HOPS_DEF)
 .PHONY: signoff project-checks
 SIGNOFF_OUT ?= build/signoff/whole
 SIGNOFF_ARGS ?= -j 8
+ECO_SIGNOFF_OUT ?= build/signoff/eco1-whole
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory final views
@@ -213,10 +270,14 @@ signoff:
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	signoff run signoff/hoc.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory views-check VIEWS_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco eco-views || exit 1; \
+	$(MAKE) --no-print-directory eco-project-checks || status=1; \
+	signoff run signoff/hoc_eco1.toml $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco-views-check VIEWS_SIGNOFF=$(ECO_SIGNOFF_OUT) || status=1; \
 	exit $$status
 
 project-checks:
-	checks/route_drc.sh build/hoc/flow/reports
+	checks/route_drc.sh build/hoc/flow/reports 5_route_drc.rpt
 	checks/stage_slack.sh build/hoc/flow/reports/6_finish.rpt
 	$(MAKE) --no-print-directory final-layout-check
 	$(MAKE) --no-print-directory insertion-check INSERTION_DEF=build/hoc/final/hoc.def \

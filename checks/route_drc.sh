@@ -1,12 +1,14 @@
 #!/bin/bash
-# router violations left in the detailed route and in the routed repair; a missing route report fails
+# router violations left in the detailed route (the report named second, 5_route_drc.rpt unless given) and
+# in the routed repair; a missing route report fails
 reports=${1:-build/hoc/flow/reports}
+route=${2:-5_route_drc.rpt}
 status=0
-if [ ! -f "$reports/5_route_drc.rpt" ]; then
-  echo "FAIL route: no $reports/5_route_drc.rpt"
+if [ ! -f "$reports/$route" ]; then
+  echo "FAIL route: no $reports/$route"
   exit 1
 fi
-for report in "$reports/5_route_drc.rpt" "$reports/5_3_eco_drc.rpt"; do
+for report in "$reports/$route" "$reports/5_3_eco_drc.rpt"; do
   [ -f "$report" ] || continue
   count=$(grep -c '^violation type' "$report")
   echo "FIGURE router_violations $count $report"
