@@ -170,8 +170,9 @@ eco-new-case-on-release: eco-sources
 
 eco-locked-bench-on-eco: eco-sources
 	-@$(MAKE) --no-print-directory sim SIM_ROOT=build/eco1/sim-locked RTL="$(ECO_RTL)"
-	@grep -hcE 'register 0x0000 reads|ID reads' build/eco1/sim-locked/columns$(COLUMNS)/*.log | paste -sd+ | bc \
-		| sed 's/^/ID read failures: /'
+	@errors=$$(cat build/eco1/sim-locked/columns$(COLUMNS)/*.log | grep -c 'ERROR'); \
+	reads=$$(cat build/eco1/sim-locked/columns$(COLUMNS)/*.log | grep -cE 'ERROR (register 0x0000 reads|ID reads)'); \
+	echo "bench errors: $$errors, of which ID reads: $$reads"
 
 # project checks on the placed layout
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -291,12 +292,16 @@ project-checks:
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=build/hoc/final/hoc.v EQUIV_SCAN=1
 
 CI_STEPS := model cases lint function synth place early layout cts slack insertion route route-drc \
-	final-slack timing final-layout neighbour gates hold hops scan equiv equiv-routed xprop views
+	final-slack timing final-layout neighbour gates hold hops scan equiv equiv-routed xprop views \
+	eco-cases eco-function eco-synth eco-layout eco-route-drc eco-timing eco-equiv
 CI_STATUS := build/ci/status
 ci_status = $(addprefix $(CI_STATUS)/,$(1))
 
 # Steps run side by side in four lanes of one step at a time, on at most 15 threads: sources 4, flow 8
 # (timing 6), side 2 and side 1. views takes 4 and comes after timing, whose sign-off folder it reads.
+# eco-timing runs its four sessions at once in the side lane of 1, while timing leaves two of the flow
+# lane's threads free. eco-layout keeps the eight threads of the layout run, for a route that repeats
+# exactly, and its detailed route takes about a second of them.
 ci:
 	@rm -rf $(CI_STATUS)
 	-@$(MAKE) --no-print-directory --jobs=4 --output-sync=target ci-results
@@ -316,18 +321,26 @@ $(call ci_status,slack route): $(call ci_status,cts)
 $(call ci_status,insertion route-drc final-slack timing final-layout neighbour gates hold hops scan equiv-routed): \
 	$(call ci_status,route)
 $(call ci_status,views): $(call ci_status,timing)
+$(call ci_status,eco-layout): $(call ci_status,route)
+$(call ci_status,eco-route-drc eco-timing): $(call ci_status,eco-layout)
+$(call ci_status,eco-equiv): $(call ci_status,eco-layout eco-synth)
 
-# sources lane: model cases lint xprop function
+# sources lane: model cases lint xprop function eco-cases eco-function
 $(call ci_status,cases): | $(call ci_status,model)
 $(call ci_status,lint): | $(call ci_status,cases)
 $(call ci_status,xprop): | $(call ci_status,lint)
 $(call ci_status,function): | $(call ci_status,xprop)
+$(call ci_status,eco-cases): | $(call ci_status,function)
+$(call ci_status,eco-function): | $(call ci_status,eco-cases)
 
-# side lane of 2: equiv early scan equiv-routed views
+# side lane of 2: equiv early scan equiv-routed eco-synth eco-layout eco-equiv views
 $(call ci_status,early): | $(call ci_status,equiv)
 $(call ci_status,scan): | $(call ci_status,early)
 $(call ci_status,equiv-routed): | $(call ci_status,scan)
-$(call ci_status,views): | $(call ci_status,equiv-routed)
+$(call ci_status,eco-synth): | $(call ci_status,equiv-routed)
+$(call ci_status,eco-layout): | $(call ci_status,eco-synth)
+$(call ci_status,eco-equiv): | $(call ci_status,eco-layout)
+$(call ci_status,views): | $(call ci_status,eco-equiv)
 
 # side lane of 1: layout slack insertion route-drc final-slack final-layout neighbour gates hold hops
 $(call ci_status,slack): | $(call ci_status,layout)
@@ -339,6 +352,8 @@ $(call ci_status,neighbour): | $(call ci_status,final-layout)
 $(call ci_status,gates): | $(call ci_status,neighbour)
 $(call ci_status,hold): | $(call ci_status,gates)
 $(call ci_status,hops): | $(call ci_status,hold)
+$(call ci_status,eco-route-drc): | $(call ci_status,hops)
+$(call ci_status,eco-timing): | $(call ci_status,eco-route-drc)
 
 ci-model:
 	@scripts/ci_step.sh model python3 model/test_model.py
@@ -396,5 +411,22 @@ ci-views:
 	@scripts/ci_step.sh views $(MAKE) --no-print-directory views views-check VIEWS_SIGNOFF=build/signoff/ci-timing
 ci-xprop:
 	@scripts/ci_step.sh xprop $(MAKE) --no-print-directory xprop
+# release 1.2 (ECO 1): the patched sources against the locked cases, the patched bench, and the ECO stage
+# on the routed database of this run
+ci-eco-cases:
+	@scripts/ci_step.sh eco-cases sh -c '$(MAKE) --no-print-directory eco-cases && $(MAKE) --no-print-directory eco-model'
+ci-eco-function:
+	@scripts/ci_step.sh eco-function sh -c '$(MAKE) --no-print-directory eco-sources && \
+		signoff run signoff/hoc_eco1.toml --only lock,design,bench -j 4 --out build/signoff/ci-eco-function'
+ci-eco-synth:
+	@scripts/ci_step.sh eco-synth $(MAKE) --no-print-directory eco-synth
+ci-eco-layout:
+	@scripts/ci_step.sh eco-layout $(MAKE) --no-print-directory eco-layout
+ci-eco-route-drc:
+	@scripts/ci_step.sh eco-route-drc checks/route_drc.sh $(ECO_LAYOUT)/flow/reports eco1_drc.rpt
+ci-eco-timing:
+	@scripts/ci_step.sh eco-timing $(MAKE) --no-print-directory eco-timing
+ci-eco-equiv:
+	@scripts/ci_step.sh eco-equiv $(MAKE) --no-print-directory eco-equiv
 
 -include tools/*.mk

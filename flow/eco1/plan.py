@@ -463,11 +463,11 @@ def main():
     for index, group in enumerate(groups):
         name = f"eco1_depth_or_{index}"
         place = add(name, "or5", mean([driver_centre(depth[bit]) for bit in group]),
-                    dict(zip("ABCDE", [depth[bit] for bit in group]), Y=name))
+                    dict(zip("ABCDE", [depth[bit] for bit in group]), Y=f"{name}_out"))
         or_places.append(place)
     any_place = add("eco1_depth_any", "or4", mean(or_places + [driver_centre(depth[last]), band_place]),
-                    {"A": "eco1_depth_or_0", "B": "eco1_depth_or_1", "C": "eco1_depth_or_2",
-                     "D": depth[last], "Y": "eco1_depth_any"})
+                    {"A": "eco1_depth_or_0_out", "B": "eco1_depth_or_1_out", "C": "eco1_depth_or_2_out",
+                     "D": depth[last], "Y": "eco1_depth_any_out"})
 
     # In band only with depth not zero: both A inputs of the OA21 are gated, so (A1 + A2) B takes the term.
     # The gate on the input with less slack is the SLVT one.
@@ -479,8 +479,8 @@ def main():
         source = points[f"band_{pin.lower()}"]
         name = f"eco1_band_{pin.lower()}"
         add(name, "and2_fast" if pin == late else "and2", mean([band_place, driver_centre(source), any_place]),
-            {"A": source, "B": "eco1_depth_any", "Y": name})
-        nets.setdefault("moved", []).append((points["band_gate"], pin, source, name))
+            {"A": source, "B": "eco1_depth_any_out", "Y": f"{name}_out"})
+        nets.setdefault("moved", []).append((points["band_gate"], pin, source, f"{name}_out"))
 
     # ID bits 1:0 swap on a read of address zero
     other = points["id_other_address"]
@@ -488,16 +488,17 @@ def main():
     data = points["id_data"]
     old = points["id_d"]
     read_place = add("eco1_id_read", "nor2", mean([driver_centre(other), driver_centre(not_pending), centre(data[1])]),
-                     {"A": other, "B": not_pending, "Y": "eco1_id_read"})
+                     {"A": other, "B": not_pending, "Y": "eco1_id_read_out"})
     add("eco1_id_bit_0", "oa21", mean([driver_centre(other), driver_centre(old[0]), centre(data[0])]),
-        {"A1": other, "A2": not_pending, "B": old[0], "Y": "eco1_id_bit_0"})
+        {"A1": other, "A2": not_pending, "B": old[0], "Y": "eco1_id_bit_0_out"})
     add("eco1_id_bit_1", "ao21", mean([read_place, driver_centre(old[0]), driver_centre(old[1]), centre(data[1])]),
-        {"A1": "eco1_id_read", "A2": old[0], "B": old[1], "Y": "eco1_id_bit_1"})
+        {"A1": "eco1_id_read_out", "A2": old[0], "B": old[1], "Y": "eco1_id_bit_1_out"})
     for bit in range(2):
-        nets["moved"].append((data[bit], "D", old[bit], f"eco1_id_bit_{bit}"))
+        nets["moved"].append((data[bit], "D", old[bit], f"eco1_id_bit_{bit}_out"))
 
     # nets: new ones, old ones that lose a pin (routed again), old ones that only gain a pin
-    new = sorted(name for name, *_ in cells)
+    # each new gate drives a net of its own name and _out, since a netlist can't give a cell and a wire one name
+    new = sorted(pins["Y"] for *_, pins in cells)
     lose = sorted({source for _, _, source, _ in nets["moved"]})
     gain = sorted({net for *_, pins in cells for pin, net in pins.items()
                    if pin != "Y" and net not in new and net not in lose})
