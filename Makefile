@@ -160,6 +160,19 @@ eco-project-checks:
 	$(MAKE) --no-print-directory eco-cases
 	$(MAKE) --no-print-directory eco-model
 
+# pictures of the new gates in place, over the depth gates beside the in-band register and over the ID
+# gates beside the read response register
+ECO_PICTURES := build/eco1/pictures
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT)/final/hoc.def
+	@mkdir -p $(ECO_PICTURES)
+	@sed -n 's/^set eco_\(lost\|gained\)_pin_nets {\(.*\)}$$/\2/p' $(ECO_LAYOUT)/plan/edit.tcl | tr ' ' '\n' \
+		> $(ECO_PICTURES)/touched.txt
+	$${PYTHON_EXE:-python3} flow/eco1/picture.py --def $< --lef $(FLOW_HOME)/platforms/asap7/lef \
+		--nets $(ECO_PICTURES)/touched.txt --area 42 115 51 122 --png $(ECO_PICTURES)/depth.png
+	$${PYTHON_EXE:-python3} flow/eco1/picture.py --def $< --lef $(FLOW_HOME)/platforms/asap7/lef \
+		--nets $(ECO_PICTURES)/touched.txt --area 42.5 131.5 47.5 139 --png $(ECO_PICTURES)/id.png
+
 # Runs that must fail, recorded once (runs, ECO 1): the patched bench's new case on the RTL of release 1.1,
 # and the locked bench on the ECO's RTL, which fails at its ID reads alone.
 .PHONY: eco-new-case-on-release eco-locked-bench-on-eco

@@ -4,6 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it to find faults they could show.
 Findings R1 to R12 come from the first review and R13 to R18 from a second review of the plan after the first fixes.
 Findings R19 to R21 come from the review of the plan of release 1.1 (SRAM clock gating and scan order by clock branch), which had the release 1.0 run records as well and found no fault in ordinary operation.
+Findings R22 to R24 come from the review of the plan of ECO 1 (release 1.2, depth 0 out of band and the new ID), made on the routed database of release 1.1.
 Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the bench run or layout run that covers it.
 Bench runs are named by their plusarg.
 
@@ -121,6 +122,21 @@ Bench runs are named by their plusarg.
      - low
      - The duty table was corrected, the goal set at 90 mW, and each pin's duty measured in the workload and the prediction recorded before the layout run (run record "Macro clock gating, duty and predicted power", with 4.29 mW of pin power and 83.1 mW for the block, since 1.85 mW of the 69.3 mW was leakage and data pins).
      - sign-off power in the workload against the prediction (83.2 mW, of which 4.31 mW on the gated pins)
+   * - R22
+     - The plan said that no locked case has a pixel at depth 0. Every edge tile has out-of-frame halo pixels, which the ISP sends as zero (96 on a west-edge tile, 176 on a corner tile), so at NEAR 0 they are in band in release 1.1 and out of band after the ECO. Luma 0, offset 0 and mask 0 give three zero channels either way, so the outputs should not change, but the argument rested on a false statement.
+     - low
+     - The statement was corrected (specification, section Input conversion). The patched model is run over every locked case and its outputs are compared with the locked ones, and the new case has in-frame pixels at depth 0 next to the frame edge in edge and corner tiles at NEAR 0.
+     - ``make eco-cases`` (the patched generator remakes the four locked cases byte for byte), ``+test=no_return`` on the patched RTL and on the ECO netlist at SS and FF
+   * - R23
+     - The locked testbench reads the ID after reset and expects 0x484F4301, so it fails on the ECO's RTL, although the plan said the locked cases stay valid. Without an ID read in the new case, a mutant of the new constant would rest on the old bench.
+     - medium
+     - ID bits 1:0 are named (01 to 10). The patch changes the bench's expectation in the copy, and the new case reads the ID after each of its resets.
+     - ``make eco-locked-bench-on-eco`` (fails at the ID reads alone, run record "ECO 1"), the patched bench and the mutant draws on the ECO's RTL
+   * - R24
+     - New gates on filler sites next to ``convert_in_band`` land under M1 segments and M2 pin-access tracks of other nets in the routed block: a short, or a net that the ECO never meant to touch ripped up, so that nets_rerouted exceeds its goal or DRC fails.
+     - medium
+     - A site is taken only where no M1, V1 or M2 shape of a signal net lies within one M2 spacing of the gate. Every start cell is locked before legalization, and the cells and nets come from a dry run on a copy of the database (run record "ECO 1 prediction").
+     - the frozen check of the ECO's sign-off (cells_moved 0, cells_added and nets_rerouted within the dry run's 28 and 31), router DRC and sign-off DRC on the ECO layout
 
 Weaknesses that remain
 ----------------------

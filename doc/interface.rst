@@ -227,8 +227,8 @@ Registers
      - ID
      - 31:0
      - RO
-     - 0x484F4301
-     - block identifier and version
+     - 0x484F4302
+     - block identifier and version; bits 1:0 read 10 from release 1.2 (ECO 1) on, and read 01 in release 1.1
    * - 0x0004
      - CTRL
      - 0
@@ -258,7 +258,7 @@ Registers
      - 15:0
      - RW
      - 0
-     - NEAR: nearest depth of the hand band, mm
+     - NEAR: nearest depth of the hand band, mm; depth 0 (no return) is never in band
    * -
      -
      - 31:16

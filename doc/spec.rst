@@ -57,9 +57,15 @@ Input conversion
 
 For an ISP pixel with luma *L*, depth *D* and last mask *M*, and the tile's settings NEAR, FAR and SHIFT:
 
-- The pixel is in band when NEAR <= *D* <= FAR.
+- The pixel is in band when *D* is not 0 and NEAR <= *D* <= FAR.
 - In band, the three input channels are *L* >> 1, min(127, (*D* - NEAR) >> SHIFT) and *M* >> 1.
 - Out of band, all three are zero.
+
+The ISP gives depth 0 to a pixel for which its sensor had no return, so such a pixel is out of band
+whatever NEAR and FAR are. In release 1.1 the rule had no term for *D* = 0, so with NEAR at 0 (its reset
+value) these pixels were in band and read as a hand at 0 mm. Release 1.2 adds the term by ECO 1, and the ID
+register tells the two apart. The out-of-frame halo pixels that the ISP sends as zero convert to three zero
+channels under either rule, because their luma and mask are 0 too.
 
 A feature word is the eight INT8 channels of one pixel, channel *r* in bits 8 *r* + 7 to 8 *r*. The input word has channels 3 to 7 at zero.
 
