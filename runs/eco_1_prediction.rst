@@ -126,3 +126,7 @@ The in-band register's worst path goes through ``eco1_band_a2`` at 19.5 ps and t
 unchanged by the dry run: setup +6.2 ps at SS and hold +19.8 ps at SS and +5.9 ps at FF in func mode, by
 this script. An AND2 in LVT on A2 had left 13.5 ps, and a single AND at D would have taken most of the
 22.5 ps of the B path, which is why the term enters on the A side.
+
+The sign-off's frozen check counts no fillers, and on the layout run it gave cells_added 9, cells_moved 0
+and nets_rerouted 31. Its goal on cells added is therefore the 9 gates of this dry run, and the fillers need
+no exception.

@@ -12,8 +12,7 @@ gds = "build/eco1/layout/final/hoc.gds"
 [frozen]
 start = "build/hoc/final/hoc.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_426_774", "FILLER_426_780", "FILLER_429_853", "FILLER_429_859", "FILLER_432_783", "FILLER_432_793", "FILLER_432_822", "FILLER_432_828", "FILLER_435_865", "FILLER_438_810", "FILLER_484_799", "FILLER_491_794", "FILLER_501_772"]
-reason = "the fillers listed are taken out from under the nine new gates of the ECO, and new fillers close the gaps that they leave"
+reason = "no exception: fillers are not compared, so the 13 taken out from under the nine new gates and the 19 that close the gaps need no entry"
 
 [[mode]]
 name = "func"
@@ -119,14 +118,14 @@ figure = "cell_area_um2"
 max = 13899.9
 
 # goals of the ECO: no cell moved, and no more cells added or nets routed again than the dry run of its
-# script gave (runs, ECO 1 prediction)
+# script gave (runs, ECO 1 prediction); the frozen check counts no fillers, so its cells are the 9 gates
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 28
+max = 9
 
 [[goal]]
 figure = "nets_rerouted"
