@@ -107,7 +107,7 @@ views-check: $(VIEWS) $(VIEWS_WORK)/flat_ss.txt $(VIEWS_WORK)/flat_ff.txt
 		SLOW_DRIVER_LIB="$(filter %INVBUF_LVT_SS_nldm_220122.lib.gz,$(call views_libs,SS))" \
 		FAST_DRIVER_LIB="$(filter %INVBUF_LVT_FF_nldm_220122.lib.gz,$(call views_libs,FF))" \
 		SLOW_FLAT=$(VIEWS_WORK)/flat_ss.txt FAST_FLAT=$(VIEWS_WORK)/flat_ff.txt \
-		SIGNOFF_RUN=$(VIEWS_SIGNOFF) DEF_SHA256=$(call views_hash,$(VIEWS_DEF)) \
+		SIGNOFF_RUN=$(VIEWS_SIGNOFF) DEF_PATH=$(VIEWS_DEF) DEF_SHA256=$(call views_hash,$(VIEWS_DEF)) \
 		SDC_SHA256=$(call views_hash,$(VIEWS_DIR)/func.sdc) CHECK_DIR=$(VIEWS_WORK) \
 		$(VIEWS_OPENROAD) flow/views_check.tcl > $(VIEWS_WORK)/check.log 2>&1; status=$$?; \
 		grep -E '^(FIGURE|FAIL|VIEWS CHECK|Error)' $(VIEWS_WORK)/check.log; exit $$status
