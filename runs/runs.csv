@@ -22,3 +22,7 @@ r11_partial,2026-12-23,64a2462,sign-off slack electrical clocks power ir,7.4,0,5
 r11_closing,2026-12-23,29a241e,whole sign-off,7.4,0,5.9,0,0,74787,13851.5,"make signoff from a clean clone: SIGNOFF PASS, 28 passed, 6 not applicable; every own check and the views check pass; 83.21 mW; IR 1.30%; 1,509 hold buffers, 93 on scan hops; mutants 28/30, 20/20; 48.5 min"
 r11_ci,2026-12-23,0a0a445,CI,,,,,,,,"CI in a clean clone with HOME unset: 25 of 25 steps pass in 17.1 min beside the closing and release runs"
 r11_release,2026-12-23,ad3eae8,release sign-off,7.4,0,5.9,0,0,74787,13851.5,"signoff --release: SIGNOFF PASS, 29 passed, record 17 of 17 against the closing run; routed DEF of ad3eae8 equal byte for byte to the closing run's; 25.8 min"
+eco1_dry,2026-12-24,0f9625e,ECO dry run,6.2,0,5.9,,0,74810,13852.4,"make eco-layout ECO_BUILD=build/eco1/dry on a copy of the release 1.1 database: 9 gates, 13 fillers out and 19 in, 31 nets routed, no cell moved; setup and hold by the ECO's timing script"
+eco1_partial,2026-12-24,35a0e99,sign-off frozen placement routing clocks power ir,,,,,0,,13852.4,"first runs on the layout: frozen failed on 13 excepted fillers that match no change, and the netlist reader on a net named like its gate; after both fixes frozen PASS with cells_added 9, cells_moved 0, nets_rerouted 31; 83.21 mW, IR 1.30%"
+eco1_closing,2026-12-24,1e67760,whole sign-off of both releases,7.4,0,5.9,0,0,74796,13852.4,"make signoff from a clean clone: SIGNOFF PASS hoc (28 passed) and hoc-eco1 (29 passed), every own check on both layouts; the ECO views check failed on two DEF inputs of the ECO run, passed after the fix of b875945; 85 min"
+eco1_ci,2026-12-24,1e67760,CI,,,,,,,,"CI in a clean clone with HOME unset: 32 of 32 steps pass in 18.5 min beside the closing run"
