@@ -163,4 +163,5 @@ Weaknesses that remain
   The case that catches 1/19 is timed by a figure read off the present RTL (42 cycles after a held tile's last beat), so it can stop reaching its case if the display timing moves.
 - The SRAM clock gates take their clock about 50 ps before the registers' mean, and their enables keep at least 93 ps of setup slack at SS only because each comes from registers through a short decode. The bench cannot see a gate that closes too late, since the models are timed at zero delay.
 - Of the 1,509 hold buffers of release 1.1, 861 sit on paths from input ports, 374 on SRAM inputs and 150 between ``cfg_clk`` and ``clk`` registers, and 93 on scan hops.
+- In the sign-off command's mutant draw of seed 5, the bench catches 21 of 30 mutants over all modules, below the bar of 26 that seed 0 meets (run record "ECO 1"). The survivors lie in units that ECO 1 does not touch, and no draw of seeds 0 to 8 placed a mutant on the ID constant.
 - The static IR drop stays under 3% at every activity estimated to be reachable (runs/ir_drop.rst), with the least margin beside the mask store in the north-east corner, east of the last VDD strap on M9.

@@ -225,8 +225,10 @@ These shares hold only if the top level joins every M9 strap of both nets along 
 Hand-off views
 --------------
 
-The block is released to chip integration as release 1.1 in the views below.
-``make views`` writes them from the routed database and the GDS of the flow's final stage into build/hoc/views, and rewrites a view only when its inputs change.
+The block is released to chip integration as release 1.2 in the views below.
+``make eco-views`` writes them from the database and GDS of the ECO stage into build/eco1/views, and ``make views`` writes those of release 1.1 from the flow's final stage into build/hoc/views.
+Both rewrite a view only when its inputs change.
+Release 1.2 keeps the ports, pins, outline, clock tree and placement of release 1.1, so its LEF abstract came out equal byte for byte to that of release 1.1 in the closing run of release 1.2, and only the netlist, parasitics, timing views and GDS differ.
 The inputs and the folder can be given as ``VIEWS_DB``, ``VIEWS_GDS`` and ``VIEWS_DIR``.
 
 .. list-table::

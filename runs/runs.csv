@@ -26,3 +26,5 @@ eco1_dry,2026-12-24,0f9625e,ECO dry run,6.2,0,5.9,,0,74810,13852.4,"make eco-lay
 eco1_partial,2026-12-24,35a0e99,sign-off frozen placement routing clocks power ir,,,,,0,,13852.4,"first runs on the layout: frozen failed on 13 excepted fillers that match no change, and the netlist reader on a net named like its gate; after both fixes frozen PASS with cells_added 9, cells_moved 0, nets_rerouted 31; 83.21 mW, IR 1.30%"
 eco1_closing,2026-12-24,1e67760,whole sign-off of both releases,7.4,0,5.9,0,0,74796,13852.4,"make signoff from a clean clone: SIGNOFF PASS hoc (28 passed) and hoc-eco1 (29 passed), every own check on both layouts; the ECO views check failed on two DEF inputs of the ECO run, passed after the fix of b875945; 85 min"
 eco1_ci,2026-12-24,1e67760,CI,,,,,,,,"CI in a clean clone with HOME unset: 32 of 32 steps pass in 18.5 min beside the closing run"
+eco1_release,2026-12-24,365b6e8,release sign-off,7.4,0,5.9,0,0,74796,13852.4,"signoff run signoff/hoc_eco1.toml --release: SIGNOFF PASS, 30 passed, record 17 of 17 against the closing run; 34 min"
+eco1_mutant_draws,2026-12-24,1e67760,mutant draws,,,,,,,,"signoff --only mutants --seed 1 to 8 on hoc_eco1: seeds 1 to 4 and 6 to 8 meet both bars; seed 5 catches 21 of 30 over all modules (twice); one mutant on a changed line (seed 1, in-band term stuck at 0, caught)"
