@@ -1,7 +1,7 @@
 COLUMNS ?= 8
 THREADS ?= 2
 TEST ?=
-TESTS := workload edges core_reset cfg_reset both_resets backpressure window tags disable seam mixed
+TESTS := workload edges core_reset cfg_reset both_resets backpressure window tags disable seam mixed no_return
 
 RTL := rtl/hoc_pkg.sv $(filter-out rtl/hoc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MODELS := $(wildcard sim/*.v)
@@ -62,131 +62,6 @@ duty: $(DUTY_DIR)/hoc_tb
 	tests/duty/duty_report.sh $(DUTY_DIR)/workload.log tests/duty/pins.txt || status=1; \
 	exit $$status
 
-# ECO 1: the patch set of eco/ applied to a copy of the sources, which keeps the time stamp of every file
-# whose content stays
-ECO_SRC := build/eco1/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := rtl sim tb model tests design.json
-ECO_TESTS := no_return
-ECO_RTL = $(ECO_SRC)/rtl/hoc_pkg.sv $(filter-out $(ECO_SRC)/rtl/hoc_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
-
-.PHONY: eco-sources eco-sim
-eco-sources:
-	@rm -rf $(ECO_SRC).new
-	@mkdir -p $(ECO_SRC).new
-	@cp -r $(ECO_COPIED) $(ECO_SRC).new/
-	@for patch in $(ECO_PATCHES); do \
-		patch -p1 -d $(ECO_SRC).new --batch --forward --fuzz=0 --no-backup-if-mismatch -r - -s < $$patch \
-			|| { echo "eco-sources: $$patch does not apply"; exit 1; }; \
-	done
-	@python3 scripts/eco_design.py $(ECO_SRC).new/design.json $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	@rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/
-	@rm -rf $(ECO_SRC).new
-	@echo "eco-sources: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
-
-# the patched bench on the patched RTL; TEST=name runs one test
-eco-sim: eco-sources
-	@$(MAKE) --no-print-directory sim SIM_ROOT=build/eco1/sim RTL="$(ECO_RTL)" \
-		MODELS="$(wildcard $(ECO_SRC)/sim/*.v)" BENCH="$(sort $(wildcard $(ECO_SRC)/tb/*.sv))" \
-		TESTS="$(TESTS) $(ECO_TESTS)" SIM_PLUSARGS=+cases=$(ECO_SRC)/tests/cases/
-
-# the patched model's own checks, and its generator, which must remake every locked case byte for byte and
-# the new case as the patches hold it
-ECO_CASES := build/eco1/cases
-ECO_LOCKED_CASES := edges8 full16 mixed seam
-
-.PHONY: eco-model eco-cases eco-sim-columns
-eco-model: eco-sources
-	python3 $(ECO_SRC)/model/test_model.py
-
-eco-cases: eco-sources
-	@rm -rf $(ECO_CASES)
-	@python3 $(ECO_SRC)/model/gen_cases.py --out $(ECO_CASES) > $(ECO_CASES).log 2>&1 \
-		|| { tail -5 $(ECO_CASES).log; echo "eco-cases: the generator stopped"; exit 1; }
-	@status=0; for case in $(ECO_LOCKED_CASES); do \
-		diff -rq tests/cases/$$case $(ECO_CASES)/$$case || { echo "eco-cases: $$case differs from the locked case"; status=1; }; \
-	done; \
-	diff -rq -x README.rst $(ECO_SRC)/tests/cases $(ECO_CASES) || { echo "eco-cases: the patched cases differ from the generator's"; status=1; }; \
-	[ $$status = 0 ] && echo "eco-cases: $(ECO_LOCKED_CASES) identical to the locked cases, $(ECO_TESTS) to the patched one"; \
-	exit $$status
-
-# test mixed at both ends of the COLUMNS range on the patched sources
-ECO_SIM_ROOT ?= build/eco1/sim
-eco-sim-columns: eco-sources
-	@status=0; for columns in 3 9; do \
-		echo "COLUMNS=$$columns"; \
-		$(MAKE) --no-print-directory sim COLUMNS=$$columns TEST=mixed SIM_ROOT=$(ECO_SIM_ROOT) RTL="$(ECO_RTL)" \
-			MODELS="$(wildcard $(ECO_SRC)/sim/*.v)" BENCH="$(sort $(wildcard $(ECO_SRC)/tb/*.sv))" \
-			SIM_PLUSARGS=+cases=$(ECO_SRC)/tests/cases/ || status=1; \
-	done; exit $$status
-
-# release 1.2, ECO 1 on the routed database of release 1.1 that make final builds: the patched sources and
-# their synthesis (the sign-off's reference), the layout stage and its hand-off views
-ECO_LAYOUT := build/eco1/layout
-ECO_VIEWS := VIEWS_DB=$(ECO_LAYOUT)/flow/results/6_final.odb VIEWS_GDS=$(ECO_LAYOUT)/final/hoc.gds \
-	VIEWS_DIR=build/eco1/views VIEWS_DEF=$(ECO_LAYOUT)/final/hoc.def
-
-.PHONY: eco eco-views eco-views-check eco-project-checks
-eco:
-	$(MAKE) --no-print-directory eco-synth
-	$(MAKE) --no-print-directory eco-layout
-
-eco-views:
-	$(MAKE) --no-print-directory views $(ECO_VIEWS)
-
-eco-views-check:
-	$(MAKE) --no-print-directory views-check $(ECO_VIEWS)
-
-# The project's own checks on the ECO layout. Its scan chains, slices and floorplan reports are those of
-# release 1.1, which the ECO keeps.
-eco-project-checks:
-	checks/route_drc.sh $(ECO_LAYOUT)/flow/reports eco1_drc.rpt
-	$(MAKE) --no-print-directory eco-timing
-	$(MAKE) --no-print-directory final-layout-check FINAL_LAYOUT_DEF=$(ECO_LAYOUT)/final/hoc.def
-	$(MAKE) --no-print-directory insertion-check INSERTION_DEF=$(ECO_LAYOUT)/final/hoc.def \
-		INSERTION_SPEF=$(ECO_LAYOUT)/final/hoc.spef LIMIT_PS=375
-	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(ECO_LAYOUT)/final/hoc.v SCAN_DIR=build/eco1/scan
-	$(MAKE) --no-print-directory neighbour-ports CHECK_NETLIST=$(ECO_LAYOUT)/final/hoc.v \
-		CHECK_SPEF=$(ECO_LAYOUT)/final/hoc.spef
-	$(MAKE) --no-print-directory gate-enables CHECK_NETLIST=$(ECO_LAYOUT)/final/hoc.v \
-		CHECK_SPEF=$(ECO_LAYOUT)/final/hoc.spef
-	$(MAKE) --no-print-directory hold-buffers CHECK_NETLIST=$(ECO_LAYOUT)/final/hoc.v \
-		CHECK_SPEF=$(ECO_LAYOUT)/final/hoc.spef
-	$(MAKE) --no-print-directory scan-hops SCAN_HOPS_DEF=$(ECO_LAYOUT)/final/hoc.def \
-		SCAN_HOPS_LOG=build/eco1/scan_hops.log
-	$(MAKE) --no-print-directory xprop XPROP_DIR=build/eco1/xprop XPROP_SOURCES="$(ECO_RTL) $(MODELS)"
-	$(MAKE) --no-print-directory eco-equiv
-	$(MAKE) --no-print-directory eco-cases
-	$(MAKE) --no-print-directory eco-model
-
-# pictures of the new gates in place, over the depth gates beside the in-band register and over the ID
-# gates beside the read response register
-ECO_PICTURES := build/eco1/pictures
-.PHONY: eco-picture
-eco-picture: $(ECO_LAYOUT)/final/hoc.def
-	@mkdir -p $(ECO_PICTURES)
-	@sed -n 's/^set eco_\(lost\|gained\)_pin_nets {\(.*\)}$$/\2/p' $(ECO_LAYOUT)/plan/edit.tcl | tr ' ' '\n' \
-		> $(ECO_PICTURES)/touched.txt
-	$${PYTHON_EXE:-python3} flow/eco1/picture.py --def $< --lef $(FLOW_HOME)/platforms/asap7/lef \
-		--nets $(ECO_PICTURES)/touched.txt --area 42 115 51 122 --png $(ECO_PICTURES)/depth.png
-	$${PYTHON_EXE:-python3} flow/eco1/picture.py --def $< --lef $(FLOW_HOME)/platforms/asap7/lef \
-		--nets $(ECO_PICTURES)/touched.txt --area 42.5 131.5 47.5 139 --png $(ECO_PICTURES)/id.png
-
-# Runs that must fail, recorded once (runs, ECO 1): the patched bench's new case on the RTL of release 1.1,
-# and the locked bench on the ECO's RTL, which fails at its ID reads alone.
-.PHONY: eco-new-case-on-release eco-locked-bench-on-eco
-eco-new-case-on-release: eco-sources
-	-@$(MAKE) --no-print-directory sim SIM_ROOT=build/eco1/sim-release BENCH="$(sort $(wildcard $(ECO_SRC)/tb/*.sv))" \
-		TEST=$(ECO_TESTS) SIM_PLUSARGS=+cases=$(ECO_SRC)/tests/cases/
-	@grep -hE 'BENCH FAIL|error|differ' build/eco1/sim-release/columns$(COLUMNS)/$(ECO_TESTS).log | head -20
-
-eco-locked-bench-on-eco: eco-sources
-	-@$(MAKE) --no-print-directory sim SIM_ROOT=build/eco1/sim-locked RTL="$(ECO_RTL)"
-	@errors=$$(cat build/eco1/sim-locked/columns$(COLUMNS)/*.log | grep -c 'ERROR'); \
-	reads=$$(cat build/eco1/sim-locked/columns$(COLUMNS)/*.log | grep -cE 'ERROR (register 0x0000 reads|ID reads)'); \
-	echo "bench errors: $$errors, of which ID reads: $$reads"
-
 # project checks on the placed layout
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -215,7 +90,7 @@ corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,\
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 NEIGHBOUR_ARRIVAL_PS ?= 380
-# the routed netlist and its parasitics that the timing checks below read; an ECO gives its own
+# the routed netlist and its parasitics that the timing checks below read
 CHECK_NETLIST ?= build/hoc/final/hoc.v
 CHECK_SPEF ?= build/hoc/flow/results/6_final.spef
 
@@ -276,7 +151,6 @@ scan-hops: $(SCAN_HOPS_DEF)
 .PHONY: signoff project-checks
 SIGNOFF_OUT ?= build/signoff/whole
 SIGNOFF_ARGS ?= -j 8
-ECO_SIGNOFF_OUT ?= build/signoff/eco1-whole
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory final views
@@ -284,10 +158,6 @@ signoff:
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	signoff run signoff/hoc.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory views-check VIEWS_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory eco eco-views || exit 1; \
-	$(MAKE) --no-print-directory eco-project-checks || status=1; \
-	signoff run signoff/hoc_eco1.toml $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory eco-views-check VIEWS_SIGNOFF=$(ECO_SIGNOFF_OUT) || status=1; \
 	exit $$status
 
 project-checks:
@@ -305,16 +175,12 @@ project-checks:
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=build/hoc/final/hoc.v EQUIV_SCAN=1
 
 CI_STEPS := model cases lint function synth place early layout cts slack insertion route route-drc \
-	final-slack timing final-layout neighbour gates hold hops scan equiv equiv-routed xprop views \
-	eco-cases eco-function eco-synth eco-layout eco-route-drc eco-timing eco-equiv
+	final-slack timing final-layout neighbour gates hold hops scan equiv equiv-routed xprop views
 CI_STATUS := build/ci/status
 ci_status = $(addprefix $(CI_STATUS)/,$(1))
 
 # Steps run side by side in four lanes of one step at a time, on at most 15 threads: sources 4, flow 8
 # (timing 6), side 2 and side 1. views takes 4 and comes after timing, whose sign-off folder it reads.
-# eco-timing runs its four sessions at once in the side lane of 1, while timing leaves two of the flow
-# lane's threads free. eco-layout keeps the eight threads of the layout run, for a route that repeats
-# exactly, and its detailed route takes about a second of them.
 ci:
 	@rm -rf $(CI_STATUS)
 	-@$(MAKE) --no-print-directory --jobs=4 --output-sync=target ci-results
@@ -334,26 +200,18 @@ $(call ci_status,slack route): $(call ci_status,cts)
 $(call ci_status,insertion route-drc final-slack timing final-layout neighbour gates hold hops scan equiv-routed): \
 	$(call ci_status,route)
 $(call ci_status,views): $(call ci_status,timing)
-$(call ci_status,eco-layout): $(call ci_status,route)
-$(call ci_status,eco-route-drc eco-timing): $(call ci_status,eco-layout)
-$(call ci_status,eco-equiv): $(call ci_status,eco-layout eco-synth)
 
-# sources lane: model cases lint xprop function eco-cases eco-function
+# sources lane: model cases lint xprop function
 $(call ci_status,cases): | $(call ci_status,model)
 $(call ci_status,lint): | $(call ci_status,cases)
 $(call ci_status,xprop): | $(call ci_status,lint)
 $(call ci_status,function): | $(call ci_status,xprop)
-$(call ci_status,eco-cases): | $(call ci_status,function)
-$(call ci_status,eco-function): | $(call ci_status,eco-cases)
 
-# side lane of 2: equiv early scan equiv-routed eco-synth eco-layout eco-equiv views
+# side lane of 2: equiv early scan equiv-routed views
 $(call ci_status,early): | $(call ci_status,equiv)
 $(call ci_status,scan): | $(call ci_status,early)
 $(call ci_status,equiv-routed): | $(call ci_status,scan)
-$(call ci_status,eco-synth): | $(call ci_status,equiv-routed)
-$(call ci_status,eco-layout): | $(call ci_status,eco-synth)
-$(call ci_status,eco-equiv): | $(call ci_status,eco-layout)
-$(call ci_status,views): | $(call ci_status,eco-equiv)
+$(call ci_status,views): | $(call ci_status,equiv-routed)
 
 # side lane of 1: layout slack insertion route-drc final-slack final-layout neighbour gates hold hops
 $(call ci_status,slack): | $(call ci_status,layout)
@@ -365,8 +223,6 @@ $(call ci_status,neighbour): | $(call ci_status,final-layout)
 $(call ci_status,gates): | $(call ci_status,neighbour)
 $(call ci_status,hold): | $(call ci_status,gates)
 $(call ci_status,hops): | $(call ci_status,hold)
-$(call ci_status,eco-route-drc): | $(call ci_status,hops)
-$(call ci_status,eco-timing): | $(call ci_status,eco-route-drc)
 
 ci-model:
 	@scripts/ci_step.sh model python3 model/test_model.py
@@ -424,22 +280,5 @@ ci-views:
 	@scripts/ci_step.sh views $(MAKE) --no-print-directory views views-check VIEWS_SIGNOFF=build/signoff/ci-timing
 ci-xprop:
 	@scripts/ci_step.sh xprop $(MAKE) --no-print-directory xprop
-# release 1.2 (ECO 1): the patched sources against the locked cases, the patched bench, and the ECO stage
-# on the routed database of this run
-ci-eco-cases:
-	@scripts/ci_step.sh eco-cases sh -c '$(MAKE) --no-print-directory eco-cases && $(MAKE) --no-print-directory eco-model'
-ci-eco-function:
-	@scripts/ci_step.sh eco-function sh -c '$(MAKE) --no-print-directory eco-sources && \
-		signoff run signoff/hoc_eco1.toml --only lock,design,bench -j 4 --out build/signoff/ci-eco-function'
-ci-eco-synth:
-	@scripts/ci_step.sh eco-synth $(MAKE) --no-print-directory eco-synth
-ci-eco-layout:
-	@scripts/ci_step.sh eco-layout $(MAKE) --no-print-directory eco-layout
-ci-eco-route-drc:
-	@scripts/ci_step.sh eco-route-drc checks/route_drc.sh $(ECO_LAYOUT)/flow/reports eco1_drc.rpt
-ci-eco-timing:
-	@scripts/ci_step.sh eco-timing $(MAKE) --no-print-directory eco-timing
-ci-eco-equiv:
-	@scripts/ci_step.sh eco-equiv $(MAKE) --no-print-directory eco-equiv
 
 -include tools/*.mk

@@ -226,7 +226,7 @@ Hand-off views
 --------------
 
 The block is released to chip integration as release 1.2 in the views below.
-``make eco-views`` writes them from the database and GDS of the ECO stage into build/eco1/views, and ``make views`` writes those of release 1.1 from the flow's final stage into build/hoc/views.
+``make views`` writes them from the flow's final stage into build/hoc/views. Release 1.2's views were written at its release commit by the ECO stage's own target.
 Both rewrite a view only when its inputs change.
 Release 1.2 keeps the ports, pins, outline, clock tree and placement of release 1.1, so its LEF abstract came out equal byte for byte to that of release 1.1 in the closing run of release 1.2, and only the netlist, parasitics, timing views and GDS differ.
 The inputs and the folder can be given as ``VIEWS_DB``, ``VIEWS_GDS`` and ``VIEWS_DIR``.

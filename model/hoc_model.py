@@ -229,7 +229,8 @@ def split_isp(beats):
 
 
 def convert_input(luma, depth, last, settings):
-    in_band = (depth >= settings.near) & (depth <= settings.far)
+    # depth 0 is the ISP's mark of a pixel without a sensor return, never in band
+    in_band = (depth != 0) & (depth >= settings.near) & (depth <= settings.far)
     channels = np.stack(
         [
             luma >> 1,

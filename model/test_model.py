@@ -110,6 +110,20 @@ def test_loop_network_matches():
         assert np.array_equal(layers[3], loop_network(network, inputs, counts, edges))
 
 
+def test_no_return_out_of_band():
+    depth = np.array([[0, 1, 2, 299, 300, 700, 0xFFFF]], dtype=np.int64)
+    luma = np.full(depth.shape, 201, dtype=np.int64)
+    last = np.full(depth.shape, 77, dtype=np.int64)
+    bands = [(0, 0), (0, 1), (0, 0xFFFF), (1, 0xFFFF), (300, 700)]
+    settings = [hm.Settings()] + [hm.Settings(band=(far << 16) | near) for near, far in bands]
+    for setting in settings:
+        inputs = hm.convert_input(luma, depth, last, setting)
+        for x, value in enumerate(depth[0]):
+            in_band = value != 0 and setting.near <= value <= setting.far
+            expected = [100, min(127, value - setting.near), 38] if in_band else [0, 0, 0]
+            assert inputs[0][x].tolist() == expected, (setting.near, setting.far, value)
+
+
 def test_zero_mask_passes_virtual():
     rng = np.random.default_rng(3)
     pass_beats, virt_beats = random_pixels(rng)

@@ -378,7 +378,7 @@ module hoc_loader (
     convert_address <= beat;
     convert_luma <= head_data[7:1];
     convert_mask <= head_data[31:25];
-    convert_in_band <= head_depth >= near && head_depth <= far;
+    convert_in_band <= head_depth != 16'd0 && head_depth >= near && head_depth <= far;
     convert_offset <= head_depth - near;
   end
 

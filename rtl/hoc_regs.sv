@@ -53,7 +53,7 @@ module hoc_regs (
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
 
-  localparam logic [31:0] ID_VALUE = 32'h484F_4301;
+  localparam logic [31:0] ID_VALUE = 32'h484F_4302;
 
   // word addresses, byte address bits 15:2
   localparam logic [13:0] ADDR_ID = 14'h0000;
