@@ -1,5 +1,16 @@
 COLUMNS ?= 8
 THREADS ?= 2
+
+# speed grade: the clk period in ps that the constraints read, and the folder of its synthesis and layout
+GRADE ?= 1475
+GRADE_PERIOD_1475 := 677.965
+GRADE_PERIOD_1600 := 625
+export CLOCK_PERIOD_PS := $(GRADE_PERIOD_$(GRADE))
+ifeq ($(CLOCK_PERIOD_PS),)
+$(error GRADE is 1475 or 1600)
+endif
+HOC_BUILD ?= build/hoc
+CHECK_LOGS := $(HOC_BUILD)/checks
 TEST ?=
 TESTS := workload edges core_reset cfg_reset both_resets backpressure window tags disable seam mixed no_return
 
@@ -71,17 +82,17 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 
 .PHONY: layout-check final-layout-check ci
-layout-check: build/hoc/flow/place.def
-	$(LAYOUT_CHECK) SCAN_CHAIN_REPORT=build/hoc/flow/reports/scan_chains.txt $(LAYOUT_CHECK_RUN)
+layout-check: $(HOC_BUILD)/flow/place.def
+	$(LAYOUT_CHECK) SCAN_CHAIN_REPORT=$(HOC_BUILD)/flow/reports/scan_chains.txt $(LAYOUT_CHECK_RUN)
 
 # the same checks on the routed layout, with the chains as stitched again after the clock tree
-FINAL_LAYOUT_DEF ?= build/hoc/final/hoc.def
+FINAL_LAYOUT_DEF ?= $(HOC_BUILD)/final/hoc.def
 final-layout-check: $(FINAL_LAYOUT_DEF)
-	$(LAYOUT_CHECK) SCAN_CHAIN_REPORT=build/hoc/flow/reports/scan_chains_tree.txt $(LAYOUT_CHECK_RUN)
+	$(LAYOUT_CHECK) SCAN_CHAIN_REPORT=$(HOC_BUILD)/flow/reports/scan_chains_tree.txt $(LAYOUT_CHECK_RUN)
 
 LAYOUT_CHECK = LAYOUT_DEF=$< LAYOUT_LEFS="$(LAYOUT_LEFS)" FLOW_CONFIG=flow/config.mk \
-		SLICE_SITES=build/hoc/flow/reports/slice_sites.txt \
-		START_UTILIZATION_LOG=build/hoc/flow/logs/2_1_floorplan.log \
+		SLICE_SITES=$(HOC_BUILD)/flow/reports/slice_sites.txt \
+		START_UTILIZATION_LOG=$(HOC_BUILD)/flow/logs/2_1_floorplan.log \
 		CHECKS="outline macros pins layers slvt chains slices"
 LAYOUT_CHECK_RUN = openroad -no_init -no_splash -exit checks/layout_targets.tcl
 
@@ -91,18 +102,19 @@ corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,\
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 NEIGHBOUR_ARRIVAL_PS ?= 380
 # the routed netlist and its parasitics that the timing checks below read
-CHECK_NETLIST ?= build/hoc/final/hoc.v
-CHECK_SPEF ?= build/hoc/flow/results/6_final.spef
+CHECK_NETLIST ?= $(HOC_BUILD)/final/hoc.v
+CHECK_SPEF ?= $(HOC_BUILD)/flow/results/6_final.spef
 
 .PHONY: neighbour-ports
 neighbour-ports: $(CHECK_NETLIST)
+	@mkdir -p $(CHECK_LOGS)
 	@status=0; mean=0; for corner in SS FF; do \
 		libs="$(call corner_libs,SS)"; [ $$corner = FF ] && libs="$(call corner_libs,FF)"; \
 		LIBERTY="$$libs" NETLIST=$< SPEF=$(CHECK_SPEF) SDC=constraints/func.sdc \
 		CORNER=$$corner NEIGHBOUR_ARRIVAL_PS=$(NEIGHBOUR_ARRIVAL_PS) NEIGHBOUR_SS_MEAN_PS=$$mean \
-		sta -no_splash -exit checks/neighbour_ports.tcl > build/neighbour_$$corner.log 2>&1 || status=1; \
-		grep -E '^(FIGURE|PASS|FAIL)' build/neighbour_$$corner.log || { echo "FAIL neighbour ports: no result at $$corner"; status=1; }; \
-		[ $$corner = SS ] && mean=$$(awk '/^FIGURE clk_mean_SS_ps/ {print $$3}' build/neighbour_SS.log); \
+		sta -no_splash -exit checks/neighbour_ports.tcl > $(CHECK_LOGS)/neighbour_$$corner.log 2>&1 || status=1; \
+		grep -E '^(FIGURE|PASS|FAIL)' $(CHECK_LOGS)/neighbour_$$corner.log || { echo "FAIL neighbour ports: no result at $$corner"; status=1; }; \
+		[ $$corner = SS ] && mean=$$(awk '/^FIGURE clk_mean_SS_ps/ {print $$3}' $(CHECK_LOGS)/neighbour_SS.log); \
 	done; exit $$status
 
 # enable setup at SS and hold at FF of the clock gates in front of the macro clock pins
@@ -110,12 +122,13 @@ MACRO_GATES ?= 17
 
 .PHONY: gate-enables
 gate-enables: $(CHECK_NETLIST)
+	@mkdir -p $(CHECK_LOGS)
 	@status=0; for corner in SS FF; do \
 		libs="$(call corner_libs,SS)"; [ $$corner = FF ] && libs="$(call corner_libs,FF)"; \
 		LIBERTY="$$libs" NETLIST=$< SPEF=$(CHECK_SPEF) \
 		SDC=constraints/func.sdc CORNER=$$corner MACRO_GATES=$(MACRO_GATES) \
-		sta -no_splash -exit checks/gate_enables.tcl > build/gate_enables_$$corner.log 2>&1 || status=1; \
-		grep -E '^(FIGURE|PASS|FAIL)' build/gate_enables_$$corner.log || { echo "FAIL gate enables: no result at $$corner"; status=1; }; \
+		sta -no_splash -exit checks/gate_enables.tcl > $(CHECK_LOGS)/gate_enables_$$corner.log 2>&1 || status=1; \
+		grep -E '^(FIGURE|PASS|FAIL)' $(CHECK_LOGS)/gate_enables_$$corner.log || { echo "FAIL gate enables: no result at $$corner"; status=1; }; \
 	done; exit $$status
 
 # hold buffers of the routed netlist by the clock branches that they repair, at FF, against the bounds of
@@ -126,19 +139,20 @@ HOLD_THREADS ?= 4
 
 .PHONY: hold-buffers
 hold-buffers: $(CHECK_NETLIST)
-	LIBERTY="$(call corner_libs,FF)" NETLIST=$< SYNTH_NETLIST=build/hoc/synth/hoc.v \
+	@mkdir -p $(CHECK_LOGS)
+	LIBERTY="$(call corner_libs,FF)" NETLIST=$< SYNTH_NETLIST=$(HOC_BUILD)/synth/hoc.v \
 		SPEF=$(CHECK_SPEF) SDC=constraints/func.sdc CORNER=FF \
-		HOLD_BUFFER_LIST=build/hold_buffers_FF.tsv \
+		HOLD_BUFFER_LIST=$(CHECK_LOGS)/hold_buffers_FF.tsv \
 		HOLD_BUFFERS_MAX=$(HOLD_BUFFERS_MAX) HOLD_SCAN_BUFFERS_MAX=$(HOLD_SCAN_BUFFERS_MAX) \
-		sta -no_splash -threads $(HOLD_THREADS) -exit checks/hold_buffers.tcl > build/hold_buffers_FF.log 2>&1; status=$$?; \
-		grep -E '^(FIGURE|PASS|FAIL)' build/hold_buffers_FF.log; exit $$status
+		sta -no_splash -threads $(HOLD_THREADS) -exit checks/hold_buffers.tcl > $(CHECK_LOGS)/hold_buffers_FF.log 2>&1; status=$$?; \
+		grep -E '^(FIGURE|PASS|FAIL)' $(CHECK_LOGS)/hold_buffers_FF.log; exit $$status
 
 # scan shift hops by the clock paths of their two flops, with the hops across a clock gate or an upper
 # branch bounded by the count on the release 1.0 tree
 .PHONY: scan-hops
-SCAN_HOPS_DEF ?= build/hoc/final/hoc.def
+SCAN_HOPS_DEF ?= $(HOC_BUILD)/final/hoc.def
 MAX_CROSSING ?= 323
-SCAN_HOPS_LOG ?= build/scan_hops.log
+SCAN_HOPS_LOG ?= $(CHECK_LOGS)/scan_hops.log
 scan-hops: $(SCAN_HOPS_DEF)
 	@mkdir -p $(dir $(SCAN_HOPS_LOG))
 	LAYOUT_DEF=$< LAYOUT_LEFS="$(LAYOUT_LEFS)" MAX_CROSSING=$(MAX_CROSSING) \
@@ -161,18 +175,18 @@ signoff:
 	exit $$status
 
 project-checks:
-	checks/route_drc.sh build/hoc/flow/reports 5_route_drc.rpt
-	checks/stage_slack.sh build/hoc/flow/reports/6_finish.rpt
+	checks/route_drc.sh $(HOC_BUILD)/flow/reports 5_route_drc.rpt
+	checks/stage_slack.sh $(HOC_BUILD)/flow/reports/6_finish.rpt
 	$(MAKE) --no-print-directory final-layout-check
-	$(MAKE) --no-print-directory insertion-check INSERTION_DEF=build/hoc/final/hoc.def \
-		INSERTION_SPEF=build/hoc/flow/results/6_final.spef LIMIT_PS=375
+	$(MAKE) --no-print-directory insertion-check INSERTION_DEF=$(HOC_BUILD)/final/hoc.def \
+		INSERTION_SPEF=$(HOC_BUILD)/flow/results/6_final.spef LIMIT_PS=375
 	$(MAKE) --no-print-directory scan-check
 	$(MAKE) --no-print-directory neighbour-ports
 	$(MAKE) --no-print-directory gate-enables
 	$(MAKE) --no-print-directory hold-buffers
 	$(MAKE) --no-print-directory scan-hops
 	$(MAKE) --no-print-directory xprop
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=build/hoc/final/hoc.v EQUIV_SCAN=1
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(HOC_BUILD)/final/hoc.v EQUIV_SCAN=1
 
 CI_STEPS := model cases lint function synth place early layout cts slack insertion route route-drc \
 	final-slack timing final-layout neighbour gates hold hops scan equiv equiv-routed xprop views
@@ -235,26 +249,26 @@ ci-function:
 ci-synth:
 	@scripts/ci_step.sh synth $(MAKE) --no-print-directory synth
 ci-place:
-	@scripts/ci_step.sh place $(MAKE) --no-print-directory place build/hoc/flow/place.def
+	@scripts/ci_step.sh place $(MAKE) --no-print-directory place $(HOC_BUILD)/flow/place.def
 ci-early:
-	@scripts/ci_step.sh early signoff run signoff/hoc.toml --early build/hoc/flow/place.def -j 2 \
+	@scripts/ci_step.sh early signoff run signoff/hoc.toml --early $(HOC_BUILD)/flow/place.def -j 2 \
 		--out build/signoff/ci-early
 ci-layout:
 	@scripts/ci_step.sh layout $(MAKE) --no-print-directory layout-check
 ci-cts:
 	@scripts/ci_step.sh cts $(MAKE) --no-print-directory cts grt
 ci-slack:
-	@scripts/ci_step.sh slack checks/stage_slack.sh build/hoc/flow/reports/5_global_route.rpt
+	@scripts/ci_step.sh slack checks/stage_slack.sh $(HOC_BUILD)/flow/reports/5_global_route.rpt
 # on routed parasitics, where the tree is aimed: the placement estimate reads the latest sink later
 ci-insertion:
-	@scripts/ci_step.sh insertion $(MAKE) --no-print-directory insertion-check INSERTION_DEF=build/hoc/final/hoc.def \
-		INSERTION_SPEF=build/hoc/flow/results/6_final.spef LIMIT_PS=375
+	@scripts/ci_step.sh insertion $(MAKE) --no-print-directory insertion-check INSERTION_DEF=$(HOC_BUILD)/final/hoc.def \
+		INSERTION_SPEF=$(HOC_BUILD)/flow/results/6_final.spef LIMIT_PS=375
 ci-route:
 	@scripts/ci_step.sh route $(MAKE) --no-print-directory final
 ci-route-drc:
-	@scripts/ci_step.sh route-drc checks/route_drc.sh build/hoc/flow/reports
+	@scripts/ci_step.sh route-drc checks/route_drc.sh $(HOC_BUILD)/flow/reports
 ci-final-slack:
-	@scripts/ci_step.sh final-slack checks/stage_slack.sh build/hoc/flow/reports/6_finish.rpt
+	@scripts/ci_step.sh final-slack checks/stage_slack.sh $(HOC_BUILD)/flow/reports/6_finish.rpt
 # Six sessions (two modes at three corners) time at once. The two audit sessions that follow run on one
 # thread each and set the length of the step, which more cores would not shorten.
 ci-timing:
@@ -275,10 +289,29 @@ ci-scan:
 ci-equiv:
 	@scripts/ci_step.sh equiv $(MAKE) --no-print-directory equiv
 ci-equiv-routed:
-	@scripts/ci_step.sh equiv-routed $(MAKE) --no-print-directory equiv EQUIV_NETLIST=build/hoc/final/hoc.v EQUIV_SCAN=1
+	@scripts/ci_step.sh equiv-routed $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(HOC_BUILD)/final/hoc.v EQUIV_SCAN=1
 ci-views:
 	@scripts/ci_step.sh views $(MAKE) --no-print-directory views views-check VIEWS_SIGNOFF=build/signoff/ci-timing
 ci-xprop:
 	@scripts/ci_step.sh xprop $(MAKE) --no-print-directory xprop
+
+# failing setup endpoints at SS grouped by class, unit and register: on the placed database by the
+# placement estimate (ENDPOINT_STAGE=place), or on the routed netlist and parasitics (route)
+ENDPOINT_STAGE ?= route
+ENDPOINT_TABLE := $(CHECK_LOGS)/endpoints_$(ENDPOINT_STAGE).tsv
+.PHONY: endpoint-groups
+endpoint-groups:
+	@mkdir -p $(CHECK_LOGS)
+	@if [ $(ENDPOINT_STAGE) = place ]; then \
+		LIBERTY="$(call corner_libs,SS)" ODB=$(HOC_BUILD)/flow/results/3_place.odb SDC=constraints/func.sdc \
+		OUT=$(ENDPOINT_TABLE) FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -no_splash -exit checks/endpoints.tcl > $(CHECK_LOGS)/endpoints_place.log 2>&1; \
+	else \
+		LIBERTY="$(call corner_libs,SS)" NETLIST=$(CHECK_NETLIST) SPEF=$(CHECK_SPEF) SDC=constraints/func.sdc \
+		OUT=$(ENDPOINT_TABLE) sta -no_splash -exit checks/endpoints.tcl > $(CHECK_LOGS)/endpoints_route.log 2>&1; \
+	fi || { tail -5 $(CHECK_LOGS)/endpoints_$(ENDPOINT_STAGE).log; exit 1; }
+	@grep -E '^(FIGURE|FAIL)|^t[nw]s' $(CHECK_LOGS)/endpoints_$(ENDPOINT_STAGE).log
+	@python3 checks/endpoint_groups.py $(ENDPOINT_TABLE) > $(CHECK_LOGS)/endpoint_groups_$(ENDPOINT_STAGE).txt
+	@head -60 $(CHECK_LOGS)/endpoint_groups_$(ENDPOINT_STAGE).txt
 
 -include tools/*.mk

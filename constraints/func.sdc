@@ -1,8 +1,13 @@
 # clocks
-# clk is written as exactly half of cfg_clk, because 677.97 ps would let the edges drift apart by
-# 0.01 ps a cycle and leave paths between the two clocks almost no time.
-create_clock -name clk -period 677.965 [get_ports clk]
-create_clock -name cfg_clk -period 1355.93 [get_ports cfg_clk]
+# The grade sets the clk period in ps (CLOCK_PERIOD_PS, 677.965 or 625), and cfg_clk is exactly twice it,
+# because a rounded period would let the edges drift apart and leave paths between the clocks no time.
+if {![info exists ::env(CLOCK_PERIOD_PS)]} {
+    error "CLOCK_PERIOD_PS is not set"
+}
+set clk_period $::env(CLOCK_PERIOD_PS)
+set cfg_period [expr {2 * $clk_period}]
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -78,10 +83,10 @@ budget $core scan_out* 100
 # resets
 # rst_n is asynchronous and reaches only its two-stage synchronizer. Its route is bounded to one
 # clk period, so the reset takes effect within a cycle of the latency that the interface gives.
-set_max_delay -ignore_clock_latency 677.965 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 # the synchronizer resolves any arrival of rst_n, so its first stage has no hold requirement
 set_false_path -hold -from [get_ports rst_n]
 # cfg_rst_n is asynchronous and reaches only its synchronizer, bounded to one cfg_clk period
-set_max_delay -ignore_clock_latency 1355.93 -from [get_ports cfg_rst_n]
+set_max_delay -ignore_clock_latency $cfg_period -from [get_ports cfg_rst_n]
 # the synchronizer resolves any arrival of cfg_rst_n, so its first stage has no hold requirement
 set_false_path -hold -from [get_ports cfg_rst_n]

@@ -313,7 +313,7 @@ close $file
 read_verilog $wrapper
 link_design views_top
 
-set periods {clk 677.965 cfg_clk 1355.93}
+set periods [list clk $::env(CLOCK_PERIOD_PS) cfg_clk [expr {2 * $::env(CLOCK_PERIOD_PS)}]]
 dict for {clock period} $periods {
   create_clock -name $clock -period $period [get_ports $clock]
 }
