@@ -1,7 +1,7 @@
 # Equivalence of a netlist with the RTL, by eqcheck against a reference that gatesyn writes from the sources.
 # EQUIV_NETLIST is the synthesized netlist unless given; a netlist with scan chains needs EQUIV_SCAN=1.
 FLOW_HOME ?= /opt/orfs/flow
-EQUIV_SYNTH := build/hoc/synth
+EQUIV_SYNTH := $(HOC_BUILD)/synth
 EQUIV_NETLIST ?= $(EQUIV_SYNTH)/hoc.v
 EQUIV_HINTS ?= $(EQUIV_SYNTH)/stages
 EQUIV_RTL = $(SYNTH_RTL)

@@ -3,10 +3,10 @@
 # them anew is marked old (-o), so neither this make nor the flow's synthesizes. Every input is copied only
 # when its content changes, so a stage is redone only for a real change.
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_BUILD := build/hoc/flow
+FLOW_BUILD := $(HOC_BUILD)/flow
 FLOW_INPUTS := $(FLOW_BUILD)/inputs
 FLOW_RESULTS := $(FLOW_BUILD)/results
-FLOW_NETLIST := build/hoc/synth/hoc.v
+FLOW_NETLIST := $(HOC_BUILD)/synth/hoc.v
 FLOW_SDC := constraints/func.sdc
 FLOW_SOURCES := flow/config.mk $(wildcard flow/*.tcl)
 FLOW_THREADS := 8
@@ -30,7 +30,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/t
 	-o $(abspath $(FLOW_RESULTS))/1_1_yosys_canonicalize.rtlil
 
 FLOW_COPIES := $(addprefix $(FLOW_INPUTS)/,$(FLOW_SOURCES) $(FLOW_SDC)) \
-	$(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_INPUTS)/period $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: floorplan place cts grt route final flow-picture insertion-check
 floorplan: $(FLOW_COPIES)
@@ -50,7 +50,7 @@ route: $(FLOW_COPIES)
 	$(FLOW_MAKE) route
 
 # the final database, DEF, netlist and GDS, copied to the names that signoff/hoc.toml gives
-FINAL := build/hoc/final
+FINAL := $(HOC_BUILD)/final
 final: $(FINAL)/hoc.def $(FINAL)/hoc.gds $(FINAL)/hoc.v
 
 $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v &: $(FLOW_COPIES)
@@ -66,6 +66,11 @@ flow-picture: $(FLOW_BUILD)/place.png $(FLOW_BUILD)/final.png
 $(FLOW_INPUTS)/%: %
 	@mkdir -p $(@D)
 	@cmp -s $< $@ || cp $< $@
+
+# the grade's period, which the constraints read from the environment, as an input of the floorplan
+$(FLOW_INPUTS)/period: FORCE
+	@mkdir -p $(@D)
+	@echo $(CLOCK_PERIOD_PS) | cmp -s - $@ || echo $(CLOCK_PERIOD_PS) > $@
 
 $(FLOW_RESULTS)/1_2_yosys.v: flow-netlist
 	@test -f $(FLOW_NETLIST) || { echo "no $(FLOW_NETLIST): run make synth first"; exit 1; }

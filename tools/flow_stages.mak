@@ -1,5 +1,5 @@
 # Read by the flow's make after its own Makefile: hooks that it does not list as inputs of their stage.
-$(RESULTS_DIR)/2_1_floorplan.odb: $(DESIGN_CONFIG) $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL)
+$(RESULTS_DIR)/2_1_floorplan.odb: $(DESIGN_CONFIG) $(DESIGN_HOME)/period $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL)
 $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(PRE_MACRO_PLACE_TCL) $(POST_MACRO_PLACE_TCL)
 $(RESULTS_DIR)/2_3_floorplan_tapcell.odb: $(PRE_TAPCELL_TCL) $(POST_TAPCELL_TCL)
 $(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(PRE_PDN_TCL) $(POST_PDN_TCL)

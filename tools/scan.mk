@@ -1,7 +1,7 @@
 # Scan shift check in poppy, at zero delay on the kit's cell models with -nospecify
 FLOW_HOME ?= /opt/orfs/flow
-SCAN_NETLIST ?= build/hoc/final/hoc.v
-SCAN_CHAINS ?= build/hoc/flow/reports/scan_chains_tree.txt
+SCAN_NETLIST ?= $(HOC_BUILD)/final/hoc.v
+SCAN_CHAINS ?= $(HOC_BUILD)/flow/reports/scan_chains_tree.txt
 SCAN_DIR ?= build/scan/run
 SCAN_TIMEOUT_S ?= 3600
 

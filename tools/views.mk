@@ -1,10 +1,10 @@
 # hand-off views, written by laypnr from the routed database
-VIEWS_DB ?= build/hoc/flow/results/6_final.odb
-VIEWS_GDS ?= build/hoc/final/hoc.gds
+VIEWS_DB ?= $(HOC_BUILD)/flow/results/6_final.odb
+VIEWS_GDS ?= $(HOC_BUILD)/final/hoc.gds
 # A database that is routed only globally has no metal to extract, so VIEWS_PARASITICS=estimate takes the
 # wires from the global routes instead.
 VIEWS_PARASITICS ?= extract
-VIEWS_DIR ?= build/hoc/views
+VIEWS_DIR ?= $(HOC_BUILD)/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_THREADS := 4
 VIEWS_PNR := /usr/local/bin/laypnr -exit -no_init -threads $(VIEWS_THREADS)
@@ -97,7 +97,7 @@ $(VIEWS_WORK)/flat_%.txt: $(VIEWS_DIR)/hoc.v $(VIEWS_DIR)/hoc.spef $(VIEWS_DIR)/
 
 # the views read back in openroad, against the flat timing and the closing sign-off run of the same layout
 VIEWS_SIGNOFF ?= build/signoff/whole
-VIEWS_DEF ?= build/hoc/final/hoc.def
+VIEWS_DEF ?= $(HOC_BUILD)/final/hoc.def
 views_hash = $$(test -f $(1) && sha256sum $(1) | cut -c1-64)
 
 views-check: $(VIEWS) $(VIEWS_WORK)/flat_ss.txt $(VIEWS_WORK)/flat_ff.txt
