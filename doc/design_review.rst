@@ -5,6 +5,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
 Findings R1 to R12 come from the first review and R13 to R18 from a second review of the plan after the first fixes.
 Findings R19 to R21 come from the review of the plan of release 1.1 (SRAM clock gating and scan order by clock branch), which had the release 1.0 run records as well and found no fault in ordinary operation.
 Findings R22 to R24 come from the review of the plan of ECO 1 (release 1.2, depth 0 out of band and the new ID), made on the routed database of release 1.1.
+Findings R25 to R29 come from the review of the plan of release 1.3 (a speed grade at 1.6 GHz, drop-in for release 1.2), which had the draft limits of the grade and the documents and run records of release 1.2 as well.
+That review recomputed the throughput goal, the scaled macro power, the goals on power and area, the inside share of ``axil_`` and the loss of 53 ps by class of path, and found them right.
 Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the bench run or layout run that covers it.
 Bench runs are named by their plusarg.
 
@@ -137,6 +139,31 @@ Bench runs are named by their plusarg.
      - medium
      - A site is taken only where no M1, V1 or M2 shape of a signal net lies within one M2 spacing of the gate. Every start cell is locked before legalization, and the cells and nets come from a dry run on a copy of the database (run record "ECO 1 prediction").
      - the frozen check of the ECO's sign-off (cells_moved 0, cells_added and nets_rerouted within the dry run's 28 and 31), router DRC and sign-off DRC on the ECO layout
+   * - R25
+     - The draft lock of release 1.3 still held release 1.1's testbench, which expects the ID 0x484F4301, and its four cases. On the merged sources every bench run fails at the ID read, and since tb/ must equal the lock, only a reverted ID would pass.
+     - high
+     - The lock holds release 1.2's testbench, which is ECO 1's patched copy, and the case ``no_return`` (specification, section Speed grade at 1.6 GHz).
+     - the sign-off's lock, design and bench checks in CI (``make ci``) on every landing
+   * - R26
+     - The locked testbench checks the core and display counts a tile and the take of a tile exactly, so one register added between the window register and the accumulator gives 40,227 cycles against the 40,226 expected on a full16 tile, and one blender stage added gives a latency of 7. The plan's allowance of 600 fill cycles failed its own bench.
+     - high
+     - Every stated cycle count is frozen, and every RTL change is cycle-neutral: logic moved between the existing stages, registers duplicated for a broadcast, selects, decodes and next states computed a cycle ahead. A stage added on a counted path is paid for by one removed from the same path (specification, section Speed grade at 1.6 GHz).
+     - the locked testbench, every test, in CI on every RTL change, and the sign-off's gate-level runs of it on the final netlist
+   * - R27
+     - A ready input registered before use loses a beat. When ``comp_tready`` falls in cycle *t*, the output register still sees the registered ready of cycle *t* - 1 and loads beat *k* + 1 over beat *k*. Nor can the tree close the inputs, since the latest register is at 368.9 ps and a later mean gains about 6 of the 41 ps missing.
+     - high
+     - A ready input drives only one hold select for each output bit and the skid register, through duplicated buffers, with the output and skid stages beside their pins. The beat counters, ``_tlast`` and the tag sequencing follow a registered taken flag with their next state computed ahead. The pin-to-D budgets at 625 ps are derived (162 ps on ``isp_``, 196 ps on ``mask_``, 264 ps on the pixel streams).
+     - ``make neighbour-ports`` at 625 ps (``GRADE=1600``), ``+test=backpressure`` of the locked bench
+   * - R28
+     - The outline is frozen, and the floorplan check holds the starting utilization at 63% within 0.5%, which caps the synthesized cells at 13,349 um2. At the 5% area allowance the start is 64.9% and the check fails. The die-area limit alone would also pass an outline of equal area, reshaped, with every pin moved.
+     - medium
+     - The outline and every pin's layer and position stay as in release 1.2, held by the project's floorplan check. The starting utilization is recorded, with a ceiling of 65%. The limits of the 1.6 GHz grade hold the die area at exactly that of release 1.2.
+     - the floorplan check against release 1.2's pin layers and positions and with the 65% ceiling, planned for release 1.3 and to be seen to fail once on a moved pin, and the die-area goal with its minimum and maximum
+   * - R29
+     - The latency limit was one-sided (at most 6), so a constant 5 cycles would pass, although the display pipe budgets the latency as fixed, and the 1.475 GHz configuration of the same part still allowed 10.
+     - low
+     - The latency is exactly 6 in the limits of the 1.6 GHz grade, and a goal of exactly 6 stands in the 1.475 GHz configuration.
+     - FIGURE latency_cycles of ``+test=workload`` against the goals of both configurations
 
 Weaknesses that remain
 ----------------------

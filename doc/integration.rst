@@ -56,6 +56,7 @@ Clocks
 
 ``clk`` is the SoC clock shared with the ISP and the display pipe.
 ``cfg_clk`` is ``clk`` divided by two outside the block, from the same source, with its rising edges aligned with those of ``clk`` at the block's pins.
+Their periods are 677.97 ps and 1,355.93 ps, and 625 ps and 1,250 ps at the 1.6 GHz grade of release 1.3 (section Release 1.3).
 The block times every path between the two clocks at one core period, so any skew between them at the pins counts against those paths and must be kept small.
 
 The ISP and the display pipe balance their clock trees to 380 ps of insertion delay at SS, and this block's trees are aimed just under that cap.
@@ -114,7 +115,9 @@ The driving cell and load assumed on every port are given in the specification, 
      - 610
      - 746
 
-Timed against the neighbours' clock edge at 380 ps at SS, and at the same edge scaled as this tree scales at FF (``make neighbour-ports``, flow run 9), the stream ports leave these slacks of their inside share:
+At the 1.6 GHz grade the outside budgets stay the same in picoseconds, so the inside share is 53 ps shorter on the streams and 106 ps on ``axil_`` (interface, Speed grades).
+
+Timed at 1.475 GHz against the neighbours' clock edge at 380 ps at SS, and at the same edge scaled as this tree scales at FF (``make neighbour-ports``, flow run 9), the stream ports leave these slacks of their inside share:
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +186,8 @@ Rates
 -----
 
 The block meets 1,792 x 1,792 pixels an eye, both eyes at 90 Hz, which is 35,280 tiles a second and 41,808 cycles a tile at 1.475 GHz.
-The core needs 40,216 cycles a tile with 16 channels in every layer.
+The 1.6 GHz grade of release 1.3 is for both eyes at 100 Hz, 39,200 tiles a second and 40,816 cycles a tile.
+The core needs 40,216 cycles a tile with 16 channels in every layer, at both grades.
 The rate holds while the neighbours keep up:
 
 .. list-table::
@@ -197,7 +201,7 @@ The rate holds while the neighbours keep up:
      - a tile's beats within the last layer of the tile before, one beat in eight cycles or faster
    * - ``pass_`` and ``virt_``
      - 8,192
-     - one beat every 5.1 cycles on average
+     - one beat every 5.1 cycles on average, every 4.98 cycles at 1.6 GHz
    * - ``comp_``
      - 8,192
      - taken at the rate of ``pass_`` and ``virt_``
@@ -205,7 +209,7 @@ The rate holds while the neighbours keep up:
      - 64
      - 64 beats within each tile period
 
-A composited beat leaves a fixed number of cycles, at most 10, after its ``pass_`` and ``virt_`` beats are taken, while ``comp_tready`` stays high.
+A composited beat leaves exactly 6 cycles after its ``pass_`` and ``virt_`` beats are taken, while ``comp_tready`` stays high.
 Holding ``comp_tready`` low stops the pixel streams, and holding ``mask_tready`` low stops the core once the mask store's three slots are full.
 
 Power
@@ -315,6 +319,37 @@ Read-back check
 For the comparison with the flat timing, the model is timed with the port environment and the derates of the constraints, as the top will time it.
 The sign-off reports give the setup slack of each output but not its arrival, because the latency of the reference register at the late derate is not among them, so the arrivals come from the flat timing and the sign-off run is matched on slack.
 The sign-off run is given as ``VIEWS_SIGNOFF`` and defaults to the closing run in build/signoff/whole.
+
+Release 1.3
+-----------
+
+Release 1.3 is a speed grade at 1.6 GHz for an SoC that runs both eyes at 100 Hz.
+It is one new layout that must sign off at 1.6 GHz and at 1.475 GHz, and it replaces release 1.2 with no change at the top level beyond the clock and the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - release 1.3
+   * - ``clk``
+     - 677.97 ps
+     - 625 ps at the 1.6 GHz grade, or 677.97 ps
+   * - ``cfg_clk``
+     - 1,355.93 ps
+     - 1,250 ps at the 1.6 GHz grade, or 1,355.93 ps
+   * - power in the workload
+     - 83.2 mW
+     - at most 97.6 mW at 1.6 GHz and 90 mW at 1.475 GHz
+   * - hand-off views
+     - release 1.1's layout with ECO 1, timed at 1.475 GHz
+     - one GDS, LEF, netlist and SPEF of the new layout, with Liberty models and SDC files for each grade
+
+``cfg_clk`` stays ``clk`` divided by two outside the block with its rising edges aligned at the pins, and the requirements of section Clocks on the top level's tree hold at both grades.
+Nothing else changes for the integrator: the ports, every pin's edge, layer, position and order, the outline, the register map, the ID (0x484F4302), the cycle counts with the latency of 6 cycles, the 16 scan chains and scan shift at 100 MHz.
+The display pipe's average rate in cycles follows the grade (section Rates).
+The insertion delays, port slacks, power and IR drop in this document were measured on earlier releases at 1.475 GHz.
+The views of release 1.3 are not yet built, so this document hands over release 1.2 until they are.
 
 Weaknesses that remain
 ----------------------

@@ -15,7 +15,7 @@ Clocks and resets
      - description
    * - ``clk``
      - in
-     - core clock, 1.475 GHz (677.97 ps)
+     - core clock, 1.475 GHz (677.97 ps) or 1.6 GHz (625 ps) by speed grade
    * - ``rst_n``
      - in
      - core reset, active low, at least 8 ``clk`` cycles long
@@ -34,6 +34,60 @@ Clocks and resets
 
 Each reset input passes a two-stage synchronizer of its own clock and a two-stage distribution tree, so the block's logic enters reset 4 cycles after the input falls and leaves it 4 cycles after the input rises.
 While the logic behind a port is in reset, the port accepts nothing: every ``_tready``, ``_tvalid``, ``axil_*ready`` and response valid behind that reset is low.
+
+Speed grades
+------------
+
+Release 1.3 has two speed grades on one layout.
+Apart from the clock periods and the rates in cycles that follow from them (section Latency and rates), every port, register and cycle count in this document is the same at both grades and the same as in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - 1.475 GHz grade
+     - 1.6 GHz grade
+   * - ``clk``
+     - 677.97 ps
+     - 625 ps
+   * - ``cfg_clk``
+     - 1,355.93 ps
+     - 1,250 ps
+   * - both clocks in scan shift
+     - 10 ns
+     - 10 ns
+
+The port budgets are the share of the period outside the block, counted from the mean clock arrival at the registers (integration notes, section Port timing).
+They stay in picoseconds at 1.6 GHz, because the neighbours' logic does not get faster, so the share inside the block loses the whole difference of the periods, and on ``axil_`` the outside keeps 610 ps of the 1,250 ps period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside (ps)
+     - inside at 1.475 GHz (ps)
+     - inside at 1.6 GHz (ps)
+   * - ``isp_``
+     - ``clk``
+     - 373
+     - 305
+     - 252
+   * - ``pass_``, ``virt_``, ``comp_``
+     - ``clk``
+     - 271
+     - 407
+     - 354
+   * - ``mask_``
+     - ``clk``
+     - 339
+     - 339
+     - 286
+   * - ``axil_``
+     - ``cfg_clk``
+     - 610
+     - 746
+     - 640
 
 Streams
 -------
@@ -180,11 +234,11 @@ A zero mask lets the virtual content through unchanged. This rule realigns the s
 Latency and rates
 ~~~~~~~~~~~~~~~~~
 
-A composited beat leaves a fixed number of cycles after its ``pass_`` and ``virt_`` beats are taken, at most 10, while ``comp_tready`` stays high.
+A composited beat leaves exactly 6 cycles after its ``pass_`` and ``virt_`` beats are taken, while ``comp_tready`` stays high.
 A stream that is dropping beats can take the next start beat and the beat after it before the tile's mask is prepared. These two beats wait in the block, and the fixed latency holds from the tile's third beat.
 Within a paired tile the block keeps ``pass_tready`` and ``virt_tready`` high while ``comp_tready`` is high; between tiles it may hold them low until the next tile's mask is prepared.
-The throughput requirement holds while the ISP delivers a tile's 576 beats within the last layer of the tile before (one beat in eight cycles or faster) and the display pipe takes one beat every 5.1 cycles on average.
-A tile then takes at most 41,808 cycles.
+The throughput requirement holds while the ISP delivers a tile's 576 beats within the last layer of the tile before (one beat in eight cycles or faster) and the display pipe takes one beat every 5.1 cycles on average at 1.475 GHz, or every 4.98 cycles at 1.6 GHz.
+A tile then takes at most 41,808 cycles at 1.475 GHz and 40,816 at 1.6 GHz.
 
 AXI4-Lite
 ---------

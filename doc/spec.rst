@@ -4,6 +4,7 @@ Specification
 bombazine-hoc is the hand-occlusion compositor of the headset SoC.
 For each 16 x 16 tile of the eighth-resolution mask it runs a four-layer 3 x 3 convolutional network on an array of INT8 multiply-accumulates, turns the final logit into an 8-bit mask, blends it with last frame's mask, upsamples it by eight, feathers it, and uses it to composite virtual content over the camera passthrough, two pixels a cycle.
 It is one flat ASAP7 block of about 80,000 standard cells and 14 SRAM macros, closed at 1.475 GHz at the slow corner (SS, 0.63 V, 100 C).
+Release 1.3 adds a speed grade at 1.6 GHz, on one layout that must sign off at both clocks (section Speed grade at 1.6 GHz).
 The ports and registers are given in the interface document; this document gives the function, the organisation and the implementation plan.
 
 Data flow
@@ -300,6 +301,7 @@ Each processing element holds 9 taps x 2 input passes = 18 weights, loaded befor
 
 That is 39,384 cycles of compute, plus 738 cycles of weight loads (one word a cycle; a layer-1 word holds two output channels and is read once for each), 49 parameter reads and 45 cycles of set-up, drain and the last writes, 40,216 cycles a tile (measured by the bench run +test=workload).
 The requirement (1,792 x 1,792 per eye, both eyes, 90 Hz, 196 tiles an eye) allows 1.475e9 / 35,280 = 41,808 cycles.
+At 100 Hz and 1.6 GHz it allows 40,816 (section Speed grade at 1.6 GHz).
 
 With p = ceil(16 / ``COLUMNS``) output passes, compute takes 17,388 p + 4,608 cycles:
 
@@ -457,7 +459,7 @@ With ``COLUMNS`` other than 8 the display count is the same, but the drain after
 Pipeline
 --------
 
-Every stage is sized for one 677.97 ps period at SS, with 5% OCV and 20 ps of setup uncertainty.
+Every stage is sized for one 677.97 ps period at SS, with 5% OCV and 20 ps of setup uncertainty, and from release 1.3 on for 625 ps (section Speed grade at 1.6 GHz).
 That leaves room for 12 to 15 simple gate levels: a 32-bit add fills most of a stage and an 8 x 8 multiply more than one.
 Every port input goes straight into a flip-flop and every port output, the ready signals included, comes straight from one, because the port budgets leave only 300 to 400 ps inside the block.
 Where placed timing at SS (with scan, clock gates, OCV and uncertainty) misses the period on a path by more than 5%, the path is fixed in the RTL rather than in the layout.
@@ -544,7 +546,8 @@ Each of the two products is split into two partial products in one stage and sum
      - sum, rounding and clamp
      - ``comp_tdata``, with a skid register behind it
 
-The latency from a taken ``pass_`` and ``virt_`` beat to its ``comp_`` beat is fixed, and is at most 10 cycles while ``comp_tready`` stays high.
+The latency from a taken ``pass_`` and ``virt_`` beat to its ``comp_`` beat is fixed at 6 cycles while ``comp_tready`` stays high.
+The display pipe budgets it as fixed, so no release changes it.
 When ``comp_tready`` falls the pipeline holds its beats and ``pass_tready`` and ``virt_tready`` fall, and no beat is lost or repeated.
 The next tile's first rows of *h* are written into the line buffer during the current tile's last row, so the latency and the rate hold across tile boundaries.
 
@@ -570,6 +573,7 @@ Clocks
      - ``clk`` divided by two outside the block, rising edges aligned with ``clk``
      - ``hoc_regs``
 
+At the 1.6 GHz grade the periods are 625 ps and 1,250 ps (section Speed grade at 1.6 GHz).
 The two clocks come from one source and are timed as one synchronous pair.
 A path from one to the other is timed at one core period, the closest pair of rising edges, so the core reads the settings in ``hoc_regs`` directly and no path between the clocks has a synchronizer.
 The four-phase window transfer is there because each side has its own reset, not for metastability.
@@ -667,6 +671,7 @@ Modes
      - 10 ns (100 MHz)
      - setup and hold of the chains at SS and FF, with ``scan_in`` and ``scan_out`` constrained
 
+At the 1.6 GHz grade ``func`` runs the clocks at 625 ps and 1,250 ps, and ``shift`` is unchanged.
 ``scan_en`` is set by case analysis in each mode.
 In ``shift`` every clock gate is open through its test enable and every scan flop shifts.
 
@@ -977,3 +982,175 @@ The budgets of the streams and of the AXI4-Lite port are those of the integratio
 In ``func`` the scan ports carry nothing that is sampled, and get a nominal 100 ps outside the block so that their paths stay timed.
 In ``shift`` the tester drives and strobes every port within 3,000 ps, 30% of the 10 ns period.
 ``rst_n`` and ``cfg_rst_n`` are asynchronous, have no port budget, and are bounded to one period of their own clock from the pin to the first synchronizer stage, with no hold requirement.
+
+Speed grade at 1.6 GHz
+----------------------
+
+Release 1.3 is a speed grade of the block at 1.6 GHz, and a drop-in replacement for release 1.2 (commit 365b6e8).
+The next SoC runs both eyes at 1,792 x 1,792 and 100 Hz, which is 392 tiles a frame and 39,200 tiles a second.
+At 40,216 cycles a tile that needs 1.577 GHz, and 1.6 GHz allows 1.6e9 / 39,200 = 40,816 cycles a tile.
+Release 1.3 is a new synthesis and layout, not an ECO.
+One layout is closed at 625 ps and must sign off at both grades, so that the same part also serves at 1.475 GHz.
+
+Clocks of the grades
+~~~~~~~~~~~~~~~~~~~~
+
+At the 1.6 GHz grade ``clk`` has a period of 625 ps and ``cfg_clk`` of 1,250 ps, against 677.97 ps and 1,355.93 ps at 1.475 GHz, and scan shift stays at 100 MHz on both clocks.
+``cfg_clk`` is still ``clk`` divided by two outside the block, with its rising edges aligned, and the two are timed as one synchronous pair (section Clocks).
+The constraints read the ``clk`` period in ps from ``CLOCK_PERIOD_PS`` (677.965 or 625) and set ``cfg_clk`` to exactly twice it.
+``make`` selects the grade with ``GRADE`` (1475, the default, or 1600), the layout is built with ``GRADE=1600``, and the sign-off configuration of each grade gives the period to each mode as a variable.
+
+What does not change
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 keeps from release 1.2 the ports, the outline and every pin's layer and position, the register map, the ID (0x484F4302), the function, the 16 scan chains and scan shift at 100 MHz.
+It also keeps every cycle count that the interface and this document state: the pixel latency of 6 cycles, the core and display counts a tile (section Tile cycle count), and the take of a tile 3 cycles after its last ISP beat.
+The testbench of release 1.2 and its five cases are locked, so the new RTL is judged by the same bench, which checks these counts exactly.
+The bench's workload runs the display at one beat every 5.1 cycles, its average rate at 1.475 GHz, while the requirement at 1.6 GHz has the display pipe at one beat every 4.98 cycles on average (8,192 beats in 40,816 cycles).
+
+RTL changes
+~~~~~~~~~~~
+
+Every change of the RTL for this grade is cycle-neutral.
+A long path is shortened by moving logic between the existing stages, by duplicating a register that drives a broadcast, or by computing a select, a decode or a next state a cycle ahead.
+A stage added on a counted path is paid for by one removed from the same path.
+The 600 cycles between 40,216 and 40,816 are therefore no allowance for new stages, since one register added between the window register and the accumulator already changes the core count.
+Each change takes its reason from the failing endpoints of a placed trial at 625 ps, and paths are fixed in the RTL until placed timing at SS, with scan, clock gates, OCV and uncertainty, misses by no more than 5% of the period (31 ps).
+
+A ready input cannot be registered before it is used.
+When ``comp_tready`` falls in cycle *t*, the output stage must hold beat *k* in that cycle, and with the ready registered it would still see cycle *t* - 1 and load beat *k* + 1 over beat *k*.
+``comp_tready`` and ``mask_tready`` therefore drive only one hold select for each output bit and the skid register, through duplicated buffers, and the output and skid stages are placed beside their pins.
+The beat counters, ``_tlast`` and the tag sequencing follow a registered taken flag, with their next state computed ahead.
+
+Budgets at 625 ps
+~~~~~~~~~~~~~~~~~
+
+The period is 52.97 ps shorter, and the port budgets stay in picoseconds (interface, Speed grades), so every class of path loses about 53 ps.
+The figures at 677.97 ps are those of release 1.2 (run record "ECO 1"), except the outputs, which come from the port run of release 1.0 (run record "Clock tree aimed at the neighbours' arrival, and the port run of R13"), and the SRAM inputs (section Clock tree).
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - at 677.97 ps
+     - same paths at 625 ps
+   * - worst internal path at SS
+     - +7.4 ps
+     - about -46 ps
+   * - inputs against the neighbours' clock
+     - +11.92 ps
+     - about -41 ps
+   * - SRAM input setup at the macro pins
+     - about 69 ps to spare
+     - about +16 ps
+   * - macro clock gate enables
+     - +93.2 ps
+     - about +40 ps
+   * - outputs against the neighbours' clock
+     - +86.5 ps
+     - about +33 ps
+
+The internal paths and the inputs must therefore gain about 46 and 41 ps in the RTL and the placement.
+An input is launched by the neighbours at their clock arrival of 380 ps and captured at this block's ``clk`` mean of 353 ps.
+Less the setup uncertainty, the early derate of 5% on the capture clock (about 18 ps) and the register setup, a port path has this much from pin to D, where on ``mask_`` and ``comp_`` the path is that of the ready input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term (ps)
+     - ``isp_``
+     - ``mask_``
+     - ``pass_``, ``virt_``, ``comp_``
+   * - period
+     - 625
+     - 625
+     - 625
+   * - capture at this block's ``clk`` mean
+     - +353
+     - +353
+     - +353
+   * - launch at the neighbours' clock
+     - -380
+     - -380
+     - -380
+   * - outside budget
+     - -373
+     - -339
+     - -271
+   * - setup uncertainty
+     - -20
+     - -20
+     - -20
+   * - early derate on the capture clock
+     - about -18
+     - about -18
+     - about -18
+   * - register setup
+     - about -25
+     - about -25
+     - about -25
+   * - pin to D
+     - about 162
+     - about 196
+     - about 264
+
+The ``clk`` mean of 353.4 ps (section Clock tree) costs every input 27 ps against the neighbours' 380 ps and gives it to the outputs.
+With the latest register at 368.9 ps, a later tree gains only about 6 ps under the 375 ps aim, so the ports are closed in the RTL and the placement, and the tree keeps its aim.
+The placement inside the fixed outline, the SRAM lead and the threshold mix are then set from the routed paths.
+SLVT alone is no remedy, because the 28% limit and leakage both bind.
+
+Targets of the grades
+~~~~~~~~~~~~~~~~~~~~~
+
+The one layout must meet both columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - 1.475 GHz
+     - 1.6 GHz
+   * - setup at SS with 5% OCV and 20 ps uncertainty
+     - met at 677.97 ps
+     - met at 625 ps
+   * - hold at SS and FF, ``func`` and ``shift``
+     - met
+     - met
+   * - clock insertion, every clock pin, routed at SS
+     - at most 380 ps
+     - at most 380 ps
+   * - port budgets against the neighbours' clock at 380 ps
+     - met
+     - met
+   * - SLVT share of cells
+     - at most 28%
+     - at most 28%
+   * - static IR drop per rail
+     - at most 3%, macros at 3.0 and 1.5 mW
+     - at most 3%, macros at 3.26 and 1.63 mW
+   * - power in the workload
+     - at most 90 mW
+     - at most 97.6 mW
+   * - standard-cell area
+     - at most 14,545 um2
+     - at most 14,545 um2
+   * - cycles a tile (FIGURE tile_cycles)
+     - at most 41,808
+     - at most 40,816
+   * - latency (FIGURE latency_cycles)
+     - exactly 6
+     - exactly 6
+   * - outline and pins
+     - die 231.12 x 155.52 um and every pin's layer and position as in release 1.2, starting utilization recorded and at most 65%
+     - the same
+   * - hold buffers
+     - at most 2,500, with the bound on scan hops of section Scan
+     - the same
+   * - slices, chains, scan shift, four-state reset
+     - every scripted register on its site, 16 chains within 5% that shift, four-state reset simulation passes
+     - the same
+
+The macro power for the IR drop analysis scales with the clock, because each access draws the same energy.
+The power goal at 1.6 GHz is release 1.1's 90 mW scaled by 1.6 / 1.475, and the area goal is release 1.2's 13,852.4 um2 plus 5%.
+A netlist 5% larger than release 1.2's starts at about 64.9% in the fixed outline, so the starting utilization is recorded with a ceiling of 65% in place of the floorplan check's 63% within 0.5%, which held until release 1.2.
+No figure of release 1.3 is given here, since its runs have not been made.
