@@ -64,7 +64,7 @@ def main():
                 where = ".".join(register_of(end).split(".")[: args.depth])
             origin = re.sub(r"\[\d+\]", "[*]", start) if start_kind == "port" else unit_of(start)
             key = (path_class, origin, where, f"{start_clock}>{end_clock}")
-            count, worst = groups.get(key, (0, 0.0))
+            count, worst = groups.get(key, (0, float("inf")))
             groups[key] = (count + 1, min(worst, float(slack)))
             lines += 1
 

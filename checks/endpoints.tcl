@@ -1,5 +1,7 @@
-# failing setup endpoints at SS, one line each: slack, start and end pin, start and end clock
-# LIBERTY, SDC and OUT in the environment, with either ODB (placement estimate) or NETLIST and SPEF
+# setup endpoints at SS below SLACK_MAX_PS (0 unless given), one line each: slack, start and end pin and
+# cell, start and end clock
+# LIBERTY, SDC and OUT in the environment, with either LAYOUT_DEF and LAYOUT_LEFS (placement estimate)
+# or NETLIST and SPEF
 proc fail {what} {
   puts "FAIL $what"
   exit 1
@@ -13,8 +15,11 @@ foreach name {LIBERTY SDC OUT} {
 foreach lib $::env(LIBERTY) {
   read_liberty $lib
 }
-if {[info exists ::env(ODB)]} {
-  read_db $::env(ODB)
+if {[info exists ::env(LAYOUT_DEF)]} {
+  foreach lef $::env(LAYOUT_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(LAYOUT_DEF)
   read_sdc $::env(SDC)
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   estimate_parasitics -placement
@@ -25,10 +30,14 @@ if {[info exists ::env(ODB)]} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
 } else {
-  fail "endpoints: neither ODB nor NETLIST and SPEF are set"
+  fail "endpoints: neither LAYOUT_DEF nor NETLIST and SPEF are set"
 }
 
-set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+set slack_max 0
+if {[info exists ::env(SLACK_MAX_PS)]} {
+  set slack_max $::env(SLACK_MAX_PS)
+}
+set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $slack_max]
 set out [open $::env(OUT) w]
 set count 0
 foreach path $paths {
@@ -53,6 +62,6 @@ foreach path $paths {
   incr count
 }
 close $out
-puts "FIGURE failing_endpoints $count"
+puts "FIGURE endpoints_below_${slack_max}_ps $count"
 report_tns -digits 1
-report_wns -digits 1
+report_worst_slack -max -digits 1

@@ -1,5 +1,6 @@
 # usage: openroad -exit checks/layout_targets.tcl, with LAYOUT_DEF, LAYOUT_LEFS, SCAN_CHAIN_REPORT, SLICE_SITES,
-# FLOW_CONFIG and CHECKS (a list of: outline macros pins layers slvt chains slices) in the environment
+# FLOW_CONFIG, PIN_REFERENCE, START_UTILIZATION_MAX and CHECKS (a list of: outline macros pins reference
+# layers slvt chains slices) in the environment
 set failures 0
 
 proc fail {what} {
@@ -68,12 +69,14 @@ if {"outline" in $::env(CHECKS)} {
     set log [open $::env(START_UTILIZATION_LOG)]
     set text [read $log]
     close $log
-    if {[regexp {utilization ([0-9.]+)%} $text -> start]} {
+    if {![info exists ::env(START_UTILIZATION_MAX)]} {
+      fail "outline: START_UTILIZATION_MAX is not set"
+    } elseif {[regexp {utilization ([0-9.]+)%} $text -> start]} {
       figure start_utilization_pct $start
-      if {abs($start - 63.0) <= 0.5} {
-        pass "outline: starting utilization $start%"
+      if {$start <= $::env(START_UTILIZATION_MAX)} {
+        pass "outline: starting utilization $start%, at most $::env(START_UTILIZATION_MAX)%"
       } else {
-        fail "outline: starting utilization $start%, not 63%"
+        fail "outline: starting utilization $start%, above $::env(START_UTILIZATION_MAX)%"
       }
     } else {
       fail "outline: no starting utilization in $::env(START_UTILIZATION_LOG)"
@@ -198,6 +201,60 @@ if {"pins" in $::env(CHECKS)} {
     fail "pins: east order breaks at [lindex $placed_order $index], expected [lindex $expected_order $index]"
   }
 }
+
+# reference: the die and every signal pin's layer and shape as in the table of a released layout
+if {"reference" in $::env(CHECKS)} {
+  if {![info exists ::env(PIN_REFERENCE)]} {
+    fail "reference: PIN_REFERENCE is not set"
+  } else {
+    set file [open $::env(PIN_REFERENCE)]
+    set expected [lsearch -all -inline -not -regexp [split [string trim [read $file]] \n] {^#}]
+    close $file
+    set placed {}
+    lappend placed [join [list die - [format %.3f $die_xMin] [format %.3f $die_yMin] \
+      [format %.3f $die_xMax] [format %.3f $die_yMax]] \t]
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} continue
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend placed [join [list [$bterm getName] [[$box getTechLayer] getName] \
+            [format %.3f [expr {double([$box xMin]) / $micron}]] [format %.3f [expr {double([$box yMin]) / $micron}]] \
+            [format %.3f [expr {double([$box xMax]) / $micron}]] [format %.3f [expr {double([$box yMax]) / $micron}]]] \t]
+        }
+      }
+    }
+    set placed [lsort $placed]
+    set missing 0
+    foreach line $expected {
+      if {[lsearch -exact -sorted $placed $line] < 0} {
+        if {$missing < 5} {
+          puts "reference: not in the layout: [string map {\t { }} $line]"
+        }
+        incr missing
+      }
+    }
+    set extra 0
+    set expected_sorted [lsort $expected]
+    foreach line $placed {
+      if {[lsearch -exact -sorted $expected_sorted $line] < 0} {
+        if {$extra < 5} {
+          puts "reference: not in the table: [string map {\t { }} $line]"
+        }
+        incr extra
+      }
+    }
+    figure reference_shapes [expr {[llength $expected] - 1}]
+    figure reference_differences [expr {$missing + $extra}]
+    if {[llength $expected] < 2} {
+      fail "reference: no pins in $::env(PIN_REFERENCE)"
+    } elseif {$missing + $extra == 0} {
+      pass "reference: die and [expr {[llength $expected] - 1}] pin shapes as in $::env(PIN_REFERENCE)"
+    } else {
+      fail "reference: $missing shapes of the table missing and $extra not in it"
+    }
+  }
+}
+
 
 # routing layers: no pin or signal wire above M7, and the flow's setting
 if {"layers" in $::env(CHECKS)} {

@@ -1,8 +1,5 @@
 # clocks
 # both clocks shift at 100 MHz from one tester edge
-if {![info exists ::env(CLOCK_PERIOD_PS)]} {
-    error "CLOCK_PERIOD_PS is not set"
-}
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 20 [all_clocks]
@@ -65,12 +62,18 @@ set config [at_mean_arrival cfg_clk]
 budget $config axil_* 3000
 
 # resets
+# the reset routes keep the bounds of functional mode, from the grade's clk period in ps
+if {![info exists ::env(CLOCK_PERIOD_PS)]} {
+    error "CLOCK_PERIOD_PS is not set"
+}
+set clk_period $::env(CLOCK_PERIOD_PS)
+set cfg_period [expr {2 * $clk_period}]
 # rst_n is asynchronous and reaches only its two-stage synchronizer. Its route keeps the
 # functional bound of one clk period, since the layout is the same in both modes.
-set_max_delay -ignore_clock_latency $::env(CLOCK_PERIOD_PS) -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 # the synchronizer resolves any arrival of rst_n, so its first stage has no hold requirement
 set_false_path -hold -from [get_ports rst_n]
 # cfg_rst_n is asynchronous and reaches only its synchronizer, bounded as in functional mode
-set_max_delay -ignore_clock_latency [expr {2 * $::env(CLOCK_PERIOD_PS)}] -from [get_ports cfg_rst_n]
+set_max_delay -ignore_clock_latency $cfg_period -from [get_ports cfg_rst_n]
 # the synchronizer resolves any arrival of cfg_rst_n, so its first stage has no hold requirement
 set_false_path -hold -from [get_ports cfg_rst_n]

@@ -576,7 +576,7 @@ if {![file exists $report]} {
 set file [open $report]
 set inputs [dict get [json::json2dict [read $file]] inputs]
 close $file
-# An ECO's run reads its start DEF too, so the DEF handed over is looked up by its path.
+# The DEF handed over is looked up by its path, and the constraints by the source that both grades come from.
 foreach {pattern hash} [list $::env(DEF_PATH) $::env(DEF_SHA256) *func.sdc $::env(SDC_SHA256)] {
   set read [dict filter $inputs key $pattern]
   if {[dict size $read] != 1} {
