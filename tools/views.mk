@@ -19,7 +19,8 @@ views_libs = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,\
 	$(wildcard $(VIEWS_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) \
 	$(VIEWS_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(VIEWS_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
 
-VIEWS := $(addprefix $(VIEWS_DIR)/,hoc.lef hoc.v hoc_power.v hoc.spef hoc_ss.lib hoc_ff.lib func.sdc shift.sdc) \
+VIEWS := $(addprefix $(VIEWS_DIR)/,hoc.lef hoc.v hoc_power.v hoc.spef hoc_ss.lib hoc_ff.lib \
+	func_1600.sdc func_1475.sdc shift_1600.sdc shift_1475.sdc) \
 	$(if $(VIEWS_GDS),$(VIEWS_DIR)/hoc.gds)
 
 .PHONY: views views-check views-force
@@ -78,9 +79,19 @@ $(VIEWS_DIR)/hoc_%.lib: $(VIEWS_WORK)/hoc.odb $(VIEWS_WORK)/flow/views_timing.tc
 		$(VIEWS_PNR) $(VIEWS_WORK)/flow/views_timing.tcl > $(VIEWS_WORK)/timing_$*.log 2>&1 \
 		|| { tail -20 $(VIEWS_WORK)/timing_$*.log; rm -f $@; exit 1; }
 
-$(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc: $(VIEWS_DIR)/%.sdc: constraints/%.sdc
+# the constraints of each grade with its clk period written in, for a reader that sets no variable
+views_grade_sdc = sed -e '/^if {!\[info exists ::env(CLOCK_PERIOD_PS)\]} {$$/,/^}$$/d' \
+	-e 's/^set clk_period $$::env(CLOCK_PERIOD_PS)$$/set clk_period $(1)/' $(2)
+
+$(VIEWS_DIR)/%_1600.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
-	@cmp -s $< $@ || cp $< $@
+	@$(call views_grade_sdc,$(GRADE_PERIOD_1600),$<) | cmp -s - $@ || $(call views_grade_sdc,$(GRADE_PERIOD_1600),$<) > $@
+	@! grep -q CLOCK_PERIOD_PS $@ || { echo "$@ still reads CLOCK_PERIOD_PS"; rm $@; exit 1; }
+
+$(VIEWS_DIR)/%_1475.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	@$(call views_grade_sdc,$(GRADE_PERIOD_1475),$<) | cmp -s - $@ || $(call views_grade_sdc,$(GRADE_PERIOD_1475),$<) > $@
+	@! grep -q CLOCK_PERIOD_PS $@ || { echo "$@ still reads CLOCK_PERIOD_PS"; rm $@; exit 1; }
 
 $(VIEWS_DIR)/hoc.gds: views-force
 	@test -f "$(VIEWS_GDS)" || { echo "no $(VIEWS_GDS): the flow's final stage writes it"; exit 1; }
@@ -88,10 +99,10 @@ $(VIEWS_DIR)/hoc.gds: views-force
 	@cmp -s $(VIEWS_GDS) $@ || cp $(VIEWS_GDS) $@
 
 # flat timing of the handed-over netlist, parasitics and constraints, one corner a session
-$(VIEWS_WORK)/flat_%.txt: $(VIEWS_DIR)/hoc.v $(VIEWS_DIR)/hoc.spef $(VIEWS_DIR)/func.sdc $(VIEWS_WORK)/%.libs \
+$(VIEWS_WORK)/flat_%.txt: $(VIEWS_DIR)/hoc.v $(VIEWS_DIR)/hoc.spef $(VIEWS_DIR)/func_$(GRADE).sdc $(VIEWS_WORK)/%.libs \
 		$(VIEWS_WORK)/flow/views_flat.tcl
 	LIB_FILES="$$(cat $(VIEWS_WORK)/$*.libs)" NETLIST=$(VIEWS_DIR)/hoc.v SPEF_FILE=$(VIEWS_DIR)/hoc.spef \
-		SDC_FILE=$(VIEWS_DIR)/func.sdc ARRIVALS=$@ \
+		SDC_FILE=$(VIEWS_DIR)/func_$(GRADE).sdc ARRIVALS=$@ \
 		$(VIEWS_STA) $(VIEWS_WORK)/flow/views_flat.tcl > $(VIEWS_WORK)/flat_$*.log 2>&1 \
 		|| { tail -20 $(VIEWS_WORK)/flat_$*.log; rm -f $@; exit 1; }
 
@@ -102,12 +113,12 @@ views_hash = $$(test -f $(1) && sha256sum $(1) | cut -c1-64)
 
 views-check: $(VIEWS) $(VIEWS_WORK)/flat_ss.txt $(VIEWS_WORK)/flat_ff.txt
 	LAYOUT_LEFS="$(LAYOUT_LEFS)" ABSTRACT_LEF=$(VIEWS_DIR)/hoc.lef NETLIST=$(VIEWS_DIR)/hoc.v \
-		POWER_NETLIST=$(VIEWS_DIR)/hoc_power.v SPEF_FILE=$(VIEWS_DIR)/hoc.spef SDC_FILE=$(VIEWS_DIR)/func.sdc \
+		POWER_NETLIST=$(VIEWS_DIR)/hoc_power.v SPEF_FILE=$(VIEWS_DIR)/hoc.spef SDC_FILE=$(VIEWS_DIR)/func_$(GRADE).sdc \
 		SLOW_LIBERTY=$(VIEWS_DIR)/hoc_ss.lib FAST_LIBERTY=$(VIEWS_DIR)/hoc_ff.lib \
 		SLOW_DRIVER_LIB="$(filter %INVBUF_LVT_SS_nldm_220122.lib.gz,$(call views_libs,SS))" \
 		FAST_DRIVER_LIB="$(filter %INVBUF_LVT_FF_nldm_220122.lib.gz,$(call views_libs,FF))" \
 		SLOW_FLAT=$(VIEWS_WORK)/flat_ss.txt FAST_FLAT=$(VIEWS_WORK)/flat_ff.txt \
 		SIGNOFF_RUN=$(VIEWS_SIGNOFF) DEF_PATH=$(VIEWS_DEF) DEF_SHA256=$(call views_hash,$(VIEWS_DEF)) \
-		SDC_SHA256=$(call views_hash,$(VIEWS_DIR)/func.sdc) CHECK_DIR=$(VIEWS_WORK) \
+		SDC_SHA256=$(call views_hash,constraints/func.sdc) CHECK_DIR=$(VIEWS_WORK) \
 		$(VIEWS_OPENROAD) flow/views_check.tcl > $(VIEWS_WORK)/check.log 2>&1; status=$$?; \
 		grep -E '^(FIGURE|FAIL|VIEWS CHECK|Error)' $(VIEWS_WORK)/check.log; exit $$status
