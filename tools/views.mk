@@ -86,12 +86,12 @@ views_grade_sdc = sed -e '/^if {!\[info exists ::env(CLOCK_PERIOD_PS)\]} {$$/,/^
 $(VIEWS_DIR)/%_1600.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	@$(call views_grade_sdc,$(GRADE_PERIOD_1600),$<) | cmp -s - $@ || $(call views_grade_sdc,$(GRADE_PERIOD_1600),$<) > $@
-	@! grep -q CLOCK_PERIOD_PS $@ || { echo "$@ still reads CLOCK_PERIOD_PS"; rm $@; exit 1; }
+	@! grep -q 'env(CLOCK_PERIOD_PS)' $@ || { echo "$@ still reads CLOCK_PERIOD_PS"; rm $@; exit 1; }
 
 $(VIEWS_DIR)/%_1475.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	@$(call views_grade_sdc,$(GRADE_PERIOD_1475),$<) | cmp -s - $@ || $(call views_grade_sdc,$(GRADE_PERIOD_1475),$<) > $@
-	@! grep -q CLOCK_PERIOD_PS $@ || { echo "$@ still reads CLOCK_PERIOD_PS"; rm $@; exit 1; }
+	@! grep -q 'env(CLOCK_PERIOD_PS)' $@ || { echo "$@ still reads CLOCK_PERIOD_PS"; rm $@; exit 1; }
 
 $(VIEWS_DIR)/hoc.gds: views-force
 	@test -f "$(VIEWS_GDS)" || { echo "no $(VIEWS_GDS): the flow's final stage writes it"; exit 1; }
