@@ -68,7 +68,7 @@
       "+test=tags",
       "+test=disable",
       "+test=seam",
-      "+test=mixed",
+      "+test=mixed +cases=tests/cases/pass_ends/",
       "+test=no_return"
     ]
   },

@@ -382,6 +382,15 @@ def case_mixed(rng):
     return tiles, network
 
 
+def case_pass_ends(rng):
+    """The tiles and network of mixed, and one tile whose passes end at columns 3, 5 and 6."""
+    tiles, network = case_mixed(rng)
+    settings = hm.Settings(band=band(300, 700), depth=2, channels=channels(4, 6, 7), blend=5)
+    extra = Tile(0x63, 1, 2, settings, tiles[0].scene)
+    prepare([extra])
+    return tiles + [extra], network
+
+
 def neighbours(mask):
     """Pixels with a 4-neighbour in mask."""
     padded = np.pad(mask, 1)
@@ -488,10 +497,12 @@ CASES = {
     "seam": (case_seam, False),
     "mixed": (case_mixed, True),
     "no_return": (case_no_return, True),
+    "pass_ends/mixed": (case_pass_ends, True),
 }
 
 # A case keeps its random stream when cases are added, so a new case takes the next number.
-STREAMS = {"edges8": 0, "full16": 1, "mixed": 2, "seam": 3, "no_return": 4}
+# pass_ends/mixed repeats mixed and adds a tile, so it takes the stream of mixed.
+STREAMS = {"edges8": 0, "full16": 1, "mixed": 2, "seam": 3, "no_return": 4, "pass_ends/mixed": 2}
 
 
 # output
