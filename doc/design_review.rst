@@ -152,13 +152,13 @@ Bench runs are named by their plusarg.
    * - R27
      - A ready input registered before use loses a beat. When ``comp_tready`` falls in cycle *t*, the output register still sees the registered ready of cycle *t* - 1 and loads beat *k* + 1 over beat *k*. Nor can the tree close the inputs, since the latest register is at 368.9 ps and a later mean gains about 6 of the 41 ps missing.
      - high
-     - A ready input drives only one hold select for each output bit and the skid register, through duplicated buffers, with the output and skid stages beside their pins. The beat counters, ``_tlast`` and the tag sequencing follow a registered taken flag with their next state computed ahead. The pin-to-D budgets at 625 ps are derived (162 ps on ``isp_``, 196 ps on ``mask_``, 264 ps on the pixel streams).
+     - No ready input is registered. The pin-to-D budgets at 625 ps are derived (162 ps on ``isp_``, 196 ps on ``mask_``, 264 ps on the pixel streams). Release 1.2's RTL, synthesized and laid out at 625 ps, met the port class without a change (run record "Trial at 625 ps"), so the rule stands for any later change: a ready input drives only one hold select for each output bit and the skid register, through duplicated buffers, with the output and skid stages beside their pins, and the beat counters, ``_tlast`` and the tag sequencing follow a registered taken flag with their next state computed ahead.
      - ``make neighbour-ports`` at 625 ps (``GRADE=1600``), ``+test=backpressure`` of the locked bench
    * - R28
      - The outline is frozen, and the floorplan check holds the starting utilization at 63% within 0.5%, which caps the synthesized cells at 13,349 um2. At the 5% area allowance the start is 64.9% and the check fails. The die-area limit alone would also pass an outline of equal area, reshaped, with every pin moved.
      - medium
      - The outline and every pin's layer and position stay as in release 1.2, held by the project's floorplan check. The starting utilization is recorded, with a ceiling of 65%. The limits of the 1.6 GHz grade hold the die area at exactly that of release 1.2.
-     - the floorplan check against release 1.2's pin layers and positions and with the 65% ceiling, planned for release 1.3 and to be seen to fail once on a moved pin, and the die-area goal with its minimum and maximum
+     - ``make final-layout-check``: the die and all 487 pin shapes against the table written from release 1.2's routed DEF (checks/pins_release_1_2.tsv), which failed on a copy of the DEF with ``isp_tdata[5]`` moved by 0.432 um (run record "Release 1.3"), and the starting utilization against 65%; the die-area goal with its minimum and maximum
    * - R29
      - The latency limit was one-sided (at most 6), so a constant 5 cycles would pass, although the display pipe budgets the latency as fixed, and the 1.475 GHz configuration of the same part still allowed 10.
      - low
