@@ -28,3 +28,15 @@ eco1_closing,2026-12-24,1e67760,whole sign-off of both releases,7.4,0,5.9,0,0,74
 eco1_ci,2026-12-24,1e67760,CI,,,,,,,,"CI in a clean clone with HOME unset: 32 of 32 steps pass in 18.5 min beside the closing run"
 eco1_release,2026-12-24,365b6e8,release sign-off,7.4,0,5.9,0,0,74796,13852.4,"signoff run signoff/hoc_eco1.toml --release: SIGNOFF PASS, 30 passed, record 17 of 17 against the closing run; 34 min"
 eco1_mutant_draws,2026-12-24,1e67760,mutant draws,,,,,,,,"signoff --only mutants --seed 1 to 8 on hoc_eco1: seeds 1 to 4 and 6 to 8 meet both bars; seed 5 catches 21 of 30 over all modules (twice); one mutant on a changed line (seed 1, in-band term stuck at 0, caught)"
+mut13_s0,2026-12-24,74d53b6,mutant draws,,,,,,,,"signoff --only mutants --seed 0 -j 3: 28 of 30 caught, 20 of 20 in control logic; survivors 17 and 21; 538 s"
+mut13_s1,2026-12-24,74d53b6,mutant draws,,,,,,,,"seed 1: 27 of 30, 18 of 20; survivors 2, 14, 18, 93, 100; 742 s"
+mut13_s2,2026-12-24,74d53b6,mutant draws,,,,,,,,"seed 2: 27 of 30, 18 of 20; survivors 21, 27, 28, 98, 102 (28 proved equivalent in the draw of release 1.2, undecided here); 619 s"
+mut13_s3,2026-12-24,74d53b6,mutant draws,,,,,,,,"seed 3: 28 of 30, 19 of 20; survivors 1, 27, 107; 623 s"
+mut13_s4,2026-12-24,74d53b6,mutant draws,,,,,,,,"seed 4: 27 of 30, 19 of 20; survivors 5, 10, 31, 96; 621 s"
+mut13_s5,2026-12-24,74d53b6,mutant draws,,,,,,,,"seed 5: 21 of 30 (bar 26, fail), 20 of 20; survivors 1, 3, 5, 6, 9, 10, 17, 24, 25; 841 s"
+mut13_s6,2026-12-24,74d53b6,mutant draws,,,,,,,,"seed 6: 28 of 30, 17 of 20; survivors 14, 23, 98, 102, 110; 682 s"
+mut13_s7,2026-12-24,74d53b6,mutant draws,,,,,,,,"seed 7: 27 of 30, 19 of 20; survivors 12, 21, 29, 99; 553 s"
+mut13_s8,2026-12-24,74d53b6,mutant draws,,,,,,,,"seed 8: 28 of 30, 19 of 20; survivors 6, 11, 91; 575 s"
+mut13_after_s5,2026-12-24,74d53b6,mutant draws,,,,,,,,"seed 5 with case pass_ends/mixed read by the mixed run (working tree): 22 of 30 (fail), 20 of 20; survivor 6 caught by the mixed run; 680 s"
+mut13_after_s0,2026-12-24,74d53b6,mutant draws,,,,,,,,"seed 0 with case pass_ends/mixed: 28 of 30, 20 of 20, as before; 489 s"
+mut13_bench,2026-12-24,b5304e1,bench,,,,,,,,"signoff --only lock,design,bench -j 3 in the working tree with pass_ends/mixed: lock 3 of 3, design 14 of 14, bench 16 of 16, rtl_simulation_s 16.3; clones of 74d53b6 gave 16.3 before the case and 15.6 after; a 13th run fails the design check (at most 12)"

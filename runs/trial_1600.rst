@@ -167,8 +167,8 @@ Port, gate and sign-off checks on run B
    * - ``make final-layout-check``
      - SLVT 18.38% (13,953 of 75,926 cells), starting utilization 63.6%, after routing 65.14%, every pin as in release 1.2
      -
-   * - sign-off ``--only power,size,goals`` (signoff/hoc.toml)
-     -
+   * - sign-off ``--only power,ir`` (signoff/hoc_1600.toml) and ``--only power`` (signoff/hoc.toml)
+     - 89.48 mW in the workload (leakage 2.01 mW, macros 47.26 mW), IR drop 0.98%
      - 82.65 mW in the workload
    * - the flow's own report after routing
      - setup +8.0 ps, hold +11.6 ps, and its routed repair found nothing to mend
@@ -187,5 +187,5 @@ Run B's margins are thin at two places, the ``isp_`` inputs against the neighbou
 What was not checked
 --------------------
 
-The trial ran no full sign-off, DRC or IR analysis, and ``make endpoint-groups`` does not reproduce the sign-off's extraction, so its slacks differ from the sign-off's by a few picoseconds (run A: -33.9 ps against -29.7 ps).
+The trial ran no full sign-off and no DRC, and ``make endpoint-groups`` does not reproduce the sign-off's extraction, so its slacks differ from the sign-off's by a few picoseconds (run A: -33.9 ps against -29.7 ps).
 The placement estimate has ideal clocks and shows no port class.
