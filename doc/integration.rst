@@ -229,10 +229,10 @@ These shares hold only if the top level joins every M9 strap of both nets along 
 Hand-off views
 --------------
 
-The block is released to chip integration as release 1.2 in the views below.
-``make views`` writes them from the flow's final stage into build/hoc/views. Release 1.2's views were written at its release commit by the ECO stage's own target.
-Both rewrite a view only when its inputs change.
-Release 1.2 keeps the ports, pins, outline, clock tree and placement of release 1.1, so its LEF abstract came out equal byte for byte to that of release 1.1 in the closing run of release 1.2, and only the netlist, parasitics, timing views and GDS differ.
+The block is released to chip integration as release 1.3 in the views below.
+``make views`` writes them from the flow's final stage into build/hoc/views, and rewrites a view only when its inputs change.
+Release 1.2's views were written at its release commit by the ECO stage's own target.
+Release 1.3 is a new layout, so every view differs from release 1.2's, while its LEF keeps the outline and every pin's layer and position.
 The inputs and the folder can be given as ``VIEWS_DB``, ``VIEWS_GDS`` and ``VIEWS_DIR``.
 
 .. list-table::
@@ -263,8 +263,8 @@ The inputs and the folder can be given as ``VIEWS_DB``, ``VIEWS_GDS`` and ``VIEW
      - The parasitics extracted from the routed block.
      - ``make views``
    * - SDC
-     - ``func.sdc``, ``shift.sdc``
-     - The constraints of the ``func`` and ``shift`` modes.
+     - ``func_1600.sdc``, ``shift_1600.sdc``, ``func_1475.sdc``, ``shift_1475.sdc``
+     - The constraints of the ``func`` and ``shift`` modes at each grade, with the grade's ``clk`` period written in.
      - ``make views``, from the constraints
 
 GDS
@@ -301,6 +301,8 @@ SPEF and SDC
 ~~~~~~~~~~~~
 
 The ASAP7 extraction rules hold a single model, so one SPEF serves both corners.
+The project's constraints read the ``clk`` period from ``CLOCK_PERIOD_PS``, and the handed-over files of each grade set it in place of that read, so they need no variable.
+The timing models are written at the layout's grade, 1.6 GHz, and serve both grades, because their arcs do not depend on the period: models written from the same layout at 677.965 ps differed from them in four values of each model, by at most 0.01 ps.
 The SDC files count the port budgets from the mean clock arrival at the registers with a helper procedure of the sign-off environment (``at_mean_arrival``), which the top level must provide or replace with the arrival that its own tree gives.
 
 Read-back check
@@ -313,12 +315,12 @@ Read-back check
 - A supply net without pins on both M8 and M9, a supply pin on another layer, or a layer from M1 to M9 that is not blocked over the whole outline.
 - A model whose nominal voltage or temperature is not that of its corner, an arc from the wrong clock pin, an input without its arcs beyond the exceptions above, or an output without clock to output arcs.
 - An output whose clock to output is not shorter at FF than at SS, late or early.
-- An output whose clock to output on the model differs by more than 2% from a flat timing of ``hoc.v``, ``hoc.spef`` and ``func.sdc`` at the same corner.
+- An output whose clock to output on the model differs by more than 2% from a flat timing of ``hoc.v``, ``hoc.spef`` and ``func_1600.sdc`` at the same corner.
 - A sign-off run that is missing, that read another DEF or other ``func`` constraints than those of the handed-over layout, or whose setup slack at one of the ports ``comp_tvalid`` (east), ``isp_tready`` (west), ``mask_tvalid`` and ``axil_rvalid`` (north) and ``scan_out[0]`` (south) differs from the flat timing's by more than 2% of that port's arrival.
 
 For the comparison with the flat timing, the model is timed with the port environment and the derates of the constraints, as the top will time it.
 The sign-off reports give the setup slack of each output but not its arrival, because the latency of the reference register at the late derate is not among them, so the arrivals come from the flat timing and the sign-off run is matched on slack.
-The sign-off run is given as ``VIEWS_SIGNOFF`` and defaults to the closing run in build/signoff/whole.
+The sign-off run is given as ``VIEWS_SIGNOFF``, and ``make signoff`` gives its run of the 1.6 GHz configuration.
 
 Release 1.3
 -----------
@@ -348,8 +350,7 @@ It is one new layout that must sign off at 1.6 GHz and at 1.475 GHz, and it repl
 ``cfg_clk`` stays ``clk`` divided by two outside the block with its rising edges aligned at the pins, and the requirements of section Clocks on the top level's tree hold at both grades.
 Nothing else changes for the integrator: the ports, every pin's edge, layer, position and order, the outline, the register map, the ID (0x484F4302), the cycle counts with the latency of 6 cycles, the 16 scan chains and scan shift at 100 MHz.
 The display pipe's average rate in cycles follows the grade (section Rates).
-The insertion delays, port slacks, power and IR drop in this document were measured on earlier releases at 1.475 GHz.
-The views of release 1.3 are not yet built, so this document hands over release 1.2 until they are.
+The insertion delays, port slacks, power and IR drop given in the sections above were measured on earlier releases at 1.475 GHz, and those of release 1.3 are in its run record ("Release 1.3").
 
 Weaknesses that remain
 ----------------------

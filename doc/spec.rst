@@ -1016,6 +1016,7 @@ A long path is shortened by moving logic between the existing stages, by duplica
 A stage added on a counted path is paid for by one removed from the same path.
 The 600 cycles between 40,216 and 40,816 are therefore no allowance for new stages, since one register added between the window register and the accumulator already changes the core count.
 Each change takes its reason from the failing endpoints of a placed trial at 625 ps, and paths are fixed in the RTL until placed timing at SS, with scan, clock gates, OCV and uncertainty, misses by no more than 5% of the period (31 ps).
+The trial of release 1.2's RTL, synthesized and laid out at 625 ps, had no failing endpoint, placed or routed (run record "Trial at 625 ps"), so release 1.3 keeps release 1.2's RTL unchanged.
 
 A ready input cannot be registered before it is used.
 When ``comp_tready`` falls in cycle *t*, the output stage must hold beat *k* in that cycle, and with the ready registered it would still see cycle *t* - 1 and load beat *k* + 1 over beat *k*.
@@ -1153,4 +1154,4 @@ The one layout must meet both columns.
 The macro power for the IR drop analysis scales with the clock, because each access draws the same energy.
 The power goal at 1.6 GHz is release 1.1's 90 mW scaled by 1.6 / 1.475, and the area goal is release 1.2's 13,852.4 um2 plus 5%.
 A netlist 5% larger than release 1.2's starts at about 64.9% in the fixed outline, so the starting utilization is recorded with a ceiling of 65% in place of the floorplan check's 63% within 0.5%, which held until release 1.2.
-No figure of release 1.3 is given here, since its runs have not been made.
+The figures that release 1.3 measured against both columns are in its run record ("Release 1.3").
