@@ -190,5 +190,7 @@ Weaknesses that remain
   The case that catches 1/19 is timed by a figure read off the present RTL (42 cycles after a held tile's last beat), so it can stop reaching its case if the display timing moves.
 - The SRAM clock gates take their clock about 50 ps before the registers' mean, and their enables keep at least 93 ps of setup slack at SS only because each comes from registers through a short decode. The bench cannot see a gate that closes too late, since the models are timed at zero delay.
 - Of the 1,509 hold buffers of release 1.1, 861 sit on paths from input ports, 374 on SRAM inputs and 150 between ``cfg_clk`` and ``clk`` registers, and 93 on scan hops.
-- In the sign-off command's mutant draw of seed 5, the bench catches 21 of 30 mutants over all modules, below the bar of 26 that seed 0 meets (run record "ECO 1"). The survivors lie in units that ECO 1 does not touch, and no draw of seeds 0 to 8 placed a mutant on the ID constant.
+- In the sign-off command's mutant draw of seed 5, the bench catches 22 of 30 mutants over all modules, below the bar of 26 that seeds 0 to 4 and 6 to 8 meet (run record "Mutant draws for release 1.3"). The case ``pass_ends/mixed`` catches 5/6, which release 1.2's bench missed (21 of 30). Of the rest, 5/9 and 5/24 could be caught by stimulus, but only in the runs that read the locked case ``seam``, and every one of the twelve runs that the sign-off allows is taken. 5/3 and 5/25 lie in the requantizer's merge, which 8 columns never reach, and 5/1, 5/5, 5/10 and 5/17 change nothing that an output shows. No draw of seeds 0 to 8 placed a mutant on the ID constant.
+- The hold slack of release 1.3 at FF is 3.5 ps, against 5.9 ps in release 1.2, and its ``isp_`` inputs keep 7.95 ps of setup against the neighbours' clock at 625 ps. Both are met, but the top's flat timing was 4 to 6 ps worse on hold inside a block than the block alone in an earlier design on this kit.
+- Of the 1,616 hold buffers of release 1.3, 107 sit on scan hops.
 - The static IR drop stays under 3% at every activity estimated to be reachable (runs/ir_drop.rst), with the least margin beside the mask store in the north-east corner, east of the last VDD strap on M9.

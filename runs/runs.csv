@@ -40,3 +40,8 @@ mut13_s8,2026-12-24,74d53b6,mutant draws,,,,,,,,"seed 8: 28 of 30, 19 of 20; sur
 mut13_after_s5,2026-12-24,74d53b6,mutant draws,,,,,,,,"seed 5 with case pass_ends/mixed read by the mixed run (working tree): 22 of 30 (fail), 20 of 20; survivor 6 caught by the mixed run; 680 s"
 mut13_after_s0,2026-12-24,74d53b6,mutant draws,,,,,,,,"seed 0 with case pass_ends/mixed: 28 of 30, 20 of 20, as before; 489 s"
 mut13_bench,2026-12-24,b5304e1,bench,,,,,,,,"signoff --only lock,design,bench -j 3 in the working tree with pass_ends/mixed: lock 3 of 3, design 14 of 14, bench 16 of 16, rtl_simulation_s 16.3; clones of 74d53b6 gave 16.3 before the case and 15.6 after; a 13th run fails the design check (at most 12)"
+r13_trial,2026-12-24,c3726ae,trial at 625 ps,9.3,0,3.5,0,0,75926,13910.9,"release 1.2's RTL laid out at 677.965 ps and timed at 625 ps: sign-off setup -29.7 ps, 169 endpoints; synthesized and laid out at 625 ps: no failing endpoint, neighbour inputs +7.95 ps, 89.48 mW, IR 0.98%"
+r13_closing,2026-12-24,9206aa3,whole sign-off of both grades,9.3,0,3.5,0,0,75926,13910.9,"make signoff from a clean clone: SIGNOFF PASS hoc_1600 (28 passed, 89.48 mW) and hoc (28 passed, setup +62.3 ps, 82.65 mW), every own check and the views check; 75 min"
+r13_release_1600,2026-12-24,ed0df8f,release sign-off,9.3,0,3.5,0,0,75926,13910.9,"signoff run signoff/hoc_1600.toml --release: SIGNOFF PASS, 29 passed, record 17 of 17; 25 min"
+r13_release_1475,2026-12-24,ed0df8f,release sign-off,62.3,0,3.5,0,0,75926,13910.9,"signoff run signoff/hoc.toml --release: SIGNOFF PASS, 29 passed, record 17 of 17; 30 min"
+r13_drc_draws,2026-12-24,ed0df8f,DRC draws,,,,,0,,,"signoff --only drc --seed 1 to 4 on the release layout: no violation; 209 of 384 windows with the closing run's draw"
