@@ -176,6 +176,12 @@ DRC draws
 Beside the release runs, the sign-off's DRC ran with seeds 1 to 4 on the release layout (``signoff run signoff/hoc_1600.toml --only drc --seed N -j 3``), each on 77 windows, and every draw passed with no violation and the 13 stock rules unjudged.
 With the closing run's draw, scripts/drc_windows.py counts 77, 127, 165, 192 and 209 distinct windows of the 384, so 175 windows were not checked.
 
+CI
+--
+
+.ci/run passed 27 of 27 steps in 33.3 minutes in a clean clone of commit e0211a3 with HOME unset, alone on the machine.
+The layout's grade is timed in the step ``timing`` and the 1.475 GHz grade in ``timing-1475`` after it in the same lane, 15 minutes each, and these two set the length of the run.
+
 What failed and what was not checked
 ------------------------------------
 

@@ -45,3 +45,4 @@ r13_closing,2026-12-24,9206aa3,whole sign-off of both grades,9.3,0,3.5,0,0,75926
 r13_release_1600,2026-12-24,ed0df8f,release sign-off,9.3,0,3.5,0,0,75926,13910.9,"signoff run signoff/hoc_1600.toml --release: SIGNOFF PASS, 29 passed, record 17 of 17; 25 min"
 r13_release_1475,2026-12-24,ed0df8f,release sign-off,62.3,0,3.5,0,0,75926,13910.9,"signoff run signoff/hoc.toml --release: SIGNOFF PASS, 29 passed, record 17 of 17; 30 min"
 r13_drc_draws,2026-12-24,ed0df8f,DRC draws,,,,,0,,,"signoff --only drc --seed 1 to 4 on the release layout: no violation; 209 of 384 windows with the closing run's draw"
+r13_ci,2026-12-24,e0211a3,CI,,,,,,,,"CI in a clean clone with HOME unset: 27 of 27 steps pass in 33.3 min, with both grades timed (timing 15 min, timing-1475 after it)"
