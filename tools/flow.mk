@@ -27,6 +27,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/t
 	SCAN_CHAIN_REPORT=$(abspath $(FLOW_BUILD)/reports/scan_chains.txt) \
 	SCAN_ORDER_REPORT=$(abspath $(FLOW_BUILD)/reports/scan_chains_tree.txt) \
 	SLICE_SITES=$(abspath $(FLOW_BUILD)/reports/slice_sites.txt) \
+	SPARE_SITES=$(abspath $(FLOW_BUILD)/reports/spare_sites.txt) \
 	-o $(abspath $(FLOW_RESULTS))/1_1_yosys_canonicalize.rtlil
 
 FLOW_COPIES := $(addprefix $(FLOW_INPUTS)/,$(FLOW_SOURCES) $(FLOW_SDC)) \

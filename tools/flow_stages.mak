@@ -4,8 +4,10 @@ $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(PRE_MACRO_PLACE_TCL) $(POST_MACRO_PLAC
 $(RESULTS_DIR)/2_3_floorplan_tapcell.odb: $(PRE_TAPCELL_TCL) $(POST_TAPCELL_TCL)
 $(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(PRE_PDN_TCL) $(POST_PDN_TCL)
 $(RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(POST_GLOBAL_PLACE_SKIP_IO_TCL) \
-	$(DESIGN_HOME)/flow/scan_swap.tcl $(DESIGN_HOME)/flow/slice_place.tcl
-$(RESULTS_DIR)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL)
+	$(DESIGN_HOME)/flow/scan_swap.tcl $(DESIGN_HOME)/flow/slice_place.tcl $(DESIGN_HOME)/flow/spare_place.tcl \
+	$(DESIGN_HOME)/flow/free_sites.tcl
+$(RESULTS_DIR)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) \
+	$(DESIGN_HOME)/flow/scan_stitch.tcl $(DESIGN_HOME)/flow/revision_place.tcl $(DESIGN_HOME)/flow/free_sites.tcl
 $(RESULTS_DIR)/3_4_place_resized.odb: $(PRE_RESIZE_TCL) $(POST_RESIZE_TCL)
 $(RESULTS_DIR)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)
 $(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(TREE_SDC_FILE) \

@@ -60,6 +60,22 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# Spare cells and the revision pairs stay with their ties, although their outputs are open or constant,
+# and the revision bits stay nets, so that a metal edit can move each one to the other tie of its pair.
+set groups [get_cells spare_*]
+set spares {}
+foreach cell [get_cells {spare_*/* regs/metal_id/*}] {
+    if {[llength [get_property $cell liberty_cell]]} {
+        lappend spares $cell
+    }
+}
+if {[llength $spares] != [llength $groups] * 15 + 16} {
+    error "[llength $groups] spare groups and 8 revision pairs, but [llength $spares] cells"
+}
+set_dont_touch $spares
+set_dont_touch [get_nets {regs/revision* spare_*/low}]
+puts "dont_touch: [llength $groups] spare groups and 8 revision pairs, [llength $spares] cells"
+
 synthesize -effort high -stages $out/stages
 
 # reports

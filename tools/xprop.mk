@@ -5,14 +5,14 @@ XPROP_DIR := build/xprop
 XPROP_BENCH := tests/xprop/hoc_xprop_tb.sv
 XPROP_CELLS := $(XPROP_DIR)/cells.v
 XPROP_NETLIST ?=
-XPROP_SOURCES ?= $(if $(XPROP_NETLIST),$(XPROP_CELLS) $(MODELS) $(XPROP_NETLIST),$(RTL) $(MODELS))
+XPROP_SOURCES ?= $(if $(XPROP_NETLIST),$(XPROP_CELLS) $(wildcard sim/*.v) $(XPROP_NETLIST),$(RTL) $(MODELS))
 XPROP_OPTIONS ?= $(if $(XPROP_NETLIST),-nospecify)
 
 XPROP_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 XPROP_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
 	$(wildcard $(XPROP_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 
-# clock gates get no model here, so the one in sim/ stands in
+# clock gates get no model here, so the one in sim/ stands in; the kit cells of sim/kit are in it already
 $(XPROP_CELLS):
 	@mkdir -p $(@D)
 	gatesyn models $(addprefix --lib ,$(XPROP_LIBS)) -o $@ > $(XPROP_DIR)/cells.log 2>&1 \
