@@ -16,7 +16,7 @@ TEST ?=
 TESTS := workload edges core_reset cfg_reset both_resets backpressure window tags disable seam mixed no_return
 
 RTL := rtl/hoc_pkg.sv $(filter-out rtl/hoc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-MODELS := $(wildcard sim/*.v)
+MODELS := $(wildcard sim/*.v) $(wildcard sim/kit/*.v)
 BENCH := $(sort $(wildcard tb/*.sv))
 SIM_ROOT ?= build/sim
 SIM_PLUSARGS ?=

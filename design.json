@@ -10,11 +10,13 @@
     "rtl/hoc_feature_mem.sv",
     "rtl/hoc_loader.sv",
     "rtl/hoc_mask_post.sv",
+    "rtl/hoc_metal_id.sv",
     "rtl/hoc_pe.sv",
     "rtl/hoc_regs.sv",
     "rtl/hoc_requant.sv",
     "rtl/hoc_rf_64x64.sv",
     "rtl/hoc_sequencer.sv",
+    "rtl/hoc_spare_group.sv",
     "rtl/hoc_sram_256x64.sv",
     "rtl/hoc_stream_buffer.sv",
     "rtl/hoc_sync.sv",

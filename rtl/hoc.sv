@@ -535,4 +535,36 @@ module hoc (
     .mismatch_count(mismatch_count)
   );
 
+  // Spare groups, spare_COLUMN_ROW on a grid of 12 x 8 (specification, Spare cells). The nine points under
+  // macros whose rows the other groups reach are left out.
+  hoc_spare_group spare_01_00 (.clk(clk)); hoc_spare_group spare_02_00 (.clk(clk)); hoc_spare_group spare_03_00 (.clk(clk));
+  hoc_spare_group spare_04_00 (.clk(clk)); hoc_spare_group spare_05_00 (.clk(clk)); hoc_spare_group spare_06_00 (.clk(clk));
+  hoc_spare_group spare_07_00 (.clk(clk)); hoc_spare_group spare_08_00 (.clk(clk)); hoc_spare_group spare_09_00 (.clk(clk));
+  hoc_spare_group spare_11_00 (.clk(clk)); hoc_spare_group spare_01_01 (.clk(clk)); hoc_spare_group spare_02_01 (.clk(clk));
+  hoc_spare_group spare_03_01 (.clk(clk)); hoc_spare_group spare_05_01 (.clk(clk)); hoc_spare_group spare_06_01 (.clk(clk));
+  hoc_spare_group spare_08_01 (.clk(clk)); hoc_spare_group spare_09_01 (.clk(clk)); hoc_spare_group spare_11_01 (.clk(clk));
+  hoc_spare_group spare_00_02 (.clk(clk)); hoc_spare_group spare_01_02 (.clk(clk)); hoc_spare_group spare_02_02 (.clk(clk));
+  hoc_spare_group spare_03_02 (.clk(clk)); hoc_spare_group spare_04_02 (.clk(clk)); hoc_spare_group spare_05_02 (.clk(clk));
+  hoc_spare_group spare_06_02 (.clk(clk)); hoc_spare_group spare_07_02 (.clk(clk)); hoc_spare_group spare_08_02 (.clk(clk));
+  hoc_spare_group spare_09_02 (.clk(clk)); hoc_spare_group spare_10_02 (.clk(clk)); hoc_spare_group spare_11_02 (.clk(clk));
+  hoc_spare_group spare_00_03 (.clk(clk)); hoc_spare_group spare_01_03 (.clk(clk)); hoc_spare_group spare_02_03 (.clk(clk));
+  hoc_spare_group spare_03_03 (.clk(clk)); hoc_spare_group spare_04_03 (.clk(clk)); hoc_spare_group spare_05_03 (.clk(clk));
+  hoc_spare_group spare_06_03 (.clk(clk)); hoc_spare_group spare_07_03 (.clk(clk)); hoc_spare_group spare_08_03 (.clk(clk));
+  hoc_spare_group spare_09_03 (.clk(clk)); hoc_spare_group spare_10_03 (.clk(clk)); hoc_spare_group spare_11_03 (.clk(clk));
+  hoc_spare_group spare_00_04 (.clk(clk)); hoc_spare_group spare_01_04 (.clk(clk)); hoc_spare_group spare_02_04 (.clk(clk));
+  hoc_spare_group spare_03_04 (.clk(clk)); hoc_spare_group spare_04_04 (.clk(clk)); hoc_spare_group spare_05_04 (.clk(clk));
+  hoc_spare_group spare_06_04 (.clk(clk)); hoc_spare_group spare_07_04 (.clk(clk)); hoc_spare_group spare_08_04 (.clk(clk));
+  hoc_spare_group spare_09_04 (.clk(clk)); hoc_spare_group spare_10_04 (.clk(clk)); hoc_spare_group spare_11_04 (.clk(clk));
+  hoc_spare_group spare_00_05 (.clk(clk)); hoc_spare_group spare_01_05 (.clk(clk)); hoc_spare_group spare_02_05 (.clk(clk));
+  hoc_spare_group spare_03_05 (.clk(clk)); hoc_spare_group spare_04_05 (.clk(clk)); hoc_spare_group spare_05_05 (.clk(clk));
+  hoc_spare_group spare_06_05 (.clk(clk)); hoc_spare_group spare_07_05 (.clk(clk)); hoc_spare_group spare_08_05 (.clk(clk));
+  hoc_spare_group spare_09_05 (.clk(clk)); hoc_spare_group spare_10_05 (.clk(clk)); hoc_spare_group spare_11_05 (.clk(clk));
+  hoc_spare_group spare_00_06 (.clk(clk)); hoc_spare_group spare_01_06 (.clk(clk)); hoc_spare_group spare_02_06 (.clk(clk));
+  hoc_spare_group spare_04_06 (.clk(clk)); hoc_spare_group spare_05_06 (.clk(clk)); hoc_spare_group spare_07_06 (.clk(clk));
+  hoc_spare_group spare_08_06 (.clk(clk)); hoc_spare_group spare_09_06 (.clk(clk)); hoc_spare_group spare_10_06 (.clk(clk));
+  hoc_spare_group spare_11_06 (.clk(clk)); hoc_spare_group spare_00_07 (.clk(clk)); hoc_spare_group spare_01_07 (.clk(clk));
+  hoc_spare_group spare_02_07 (.clk(clk)); hoc_spare_group spare_04_07 (.clk(clk)); hoc_spare_group spare_05_07 (.clk(clk));
+  hoc_spare_group spare_06_07 (.clk(clk)); hoc_spare_group spare_07_07 (.clk(clk)); hoc_spare_group spare_08_07 (.clk(clk));
+  hoc_spare_group spare_09_07 (.clk(clk)); hoc_spare_group spare_10_07 (.clk(clk)); hoc_spare_group spare_11_07 (.clk(clk));
+
 endmodule

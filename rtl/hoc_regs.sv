@@ -380,14 +380,23 @@ module hoc_regs (
   end
 
   // read response
+  // Bits 7:0 of the ID, the revision field, come from tie pairs that a metal edit can swap.
+  logic [7:0]  revision;
   logic [31:0] register_value;
+
+  hoc_metal_id #(
+    .VALUE(ID_VALUE[7:0])
+  ) metal_id (
+    .id(revision)
+  );
+
   logic [31:0] read_result;
   logic [1:0]  read_status;
   logic        read_response_clock;
 
   always_comb begin
     case (read_address)
-      ADDR_ID: register_value = ID_VALUE;
+      ADDR_ID: register_value = {ID_VALUE[31:8], revision};
       ADDR_CTRL: register_value = {31'd0, enable};
       ADDR_STATUS: register_value = {29'd0, core_in_reset, window_open, core_busy};
       ADDR_BAND: register_value = {band_far, band_near};
