@@ -43,7 +43,7 @@ export MAX_ROUTING_LAYER = M7
 # scan insertion, and supply pins for the cells that it adds
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_HOME)/flow/pre_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_HOME)/flow/supply.tcl
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/post_place.tcl
 export PRE_RESIZE_TCL = $(DESIGN_HOME)/flow/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_HOME)/flow/place_repair.tcl
 export PLACE_DENSITY = 0.68

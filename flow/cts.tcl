@@ -1,3 +1,12 @@
+# The tree builder stops on a sink held by dont_touch, so the spare flops are free during the tree and held
+# again after it.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_[0-9]+_[0-9]+\.flop$} [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 # clock wires estimated on M5
 set_wire_rc -clock -layer M5
 

@@ -9,12 +9,28 @@ proc snap {value step} {
 }
 
 if {![llength [$block getRows]]} {
-  # design area, with every flop counted as its scan twin
+  # Spare groups and revision pairs are held before the flow's tie repair, which would otherwise give each
+  # load a tie of its own, and before any repair that could remove cells whose outputs are open.
+  set held 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_[0-9]+_[0-9]+\.|^regs\.metal_id\.} [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    incr held
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal]} {
+        $net setDoNotTouch 1
+      }
+    }
+  }
+  utl::info FLW 905 "$held spare and revision cells held with their ties"
+
+  # design area, with every flop counted as its scan twin, but the spare flops, which stay plain
   set cell_area 0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[regsub {^DFF([HL])QN(x[0-9]+_ASAP7_75t_[A-Z]+)$} [$master getName] {SDF\1\2} twin]} {
+    if {![regexp {^spare_} [$inst getName]] && [regsub {^DFF([HL])QN(x[0-9]+_ASAP7_75t_[A-Z]+)$} [$master getName] {SDF\1\2} twin]} {
       set master [$db findMaster $twin]
       if {$master eq "NULL"} {
         utl::error FLW 901 "no scan twin $twin"

@@ -1,6 +1,13 @@
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
+# spare flops held again, now that they hang on the tree
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_[0-9]+_[0-9]+\.flop$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # chains stitched again by clock branch, now that the tree exists
 source [file join [file dirname [info script]] scan_order.tcl]
 

@@ -10,6 +10,8 @@ set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  # spare flops stay plain and off the chains
+  if {[regexp {^spare_[0-9]+_[0-9]+\.flop$} [$inst getName]]} continue
   if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} $master_name -> drive vt]} {
     if {[regexp {^DFF|^DHL|^DLL} $master_name]} {
       lappend kept "[$inst getName] $master_name"
