@@ -209,10 +209,12 @@ project-checks:
 	$(MAKE) --no-print-directory scan-hops
 	$(MAKE) --no-print-directory xprop
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(HOC_BUILD)/final/hoc.v EQUIV_SCAN=1
+	$(MAKE) --no-print-directory spare-check SPARE_STAGE=synth
+	$(MAKE) --no-print-directory spare-check SPARE_STAGE=layout
 
 CI_STEPS := model cases lint function function-1600 synth place early layout cts slack insertion route \
 	route-drc final-slack timing timing-1475 final-layout neighbour gates hold hops scan equiv equiv-routed xprop \
-	views
+	views spares spares-routed
 CI_STATUS := build/ci/status
 ci_status = $(addprefix $(CI_STATUS)/,$(1))
 
@@ -232,11 +234,11 @@ $(CI_STATUS)/%:
 	@CI_NEEDS="$(notdir $^)" $(MAKE) --no-print-directory ci-$* || true
 
 # inputs
-$(call ci_status,place equiv): $(call ci_status,synth)
+$(call ci_status,place equiv spares): $(call ci_status,synth)
 $(call ci_status,early layout cts): $(call ci_status,place)
 $(call ci_status,slack route): $(call ci_status,cts)
 $(call ci_status,insertion route-drc final-slack timing timing-1475 final-layout neighbour gates hold hops scan \
-	equiv-routed): $(call ci_status,route)
+	equiv-routed spares-routed): $(call ci_status,route)
 $(call ci_status,views): $(call ci_status,timing)
 
 # sources lane: model cases lint xprop function function-1600
@@ -249,13 +251,15 @@ $(call ci_status,function-1600): | $(call ci_status,function)
 # flow lane: synth place cts route timing timing-1475
 $(call ci_status,timing-1475): | $(call ci_status,timing)
 
-# side lane of 2: equiv early scan equiv-routed views
-$(call ci_status,early): | $(call ci_status,equiv)
+# side lane of 2: equiv spares early scan equiv-routed views
+$(call ci_status,spares): | $(call ci_status,equiv)
+$(call ci_status,early): | $(call ci_status,spares)
 $(call ci_status,scan): | $(call ci_status,early)
 $(call ci_status,equiv-routed): | $(call ci_status,scan)
 $(call ci_status,views): | $(call ci_status,equiv-routed)
 
 # side lane of 1: layout slack insertion route-drc final-slack final-layout neighbour gates hold hops
+# spares-routed
 $(call ci_status,slack): | $(call ci_status,layout)
 $(call ci_status,insertion): | $(call ci_status,slack)
 $(call ci_status,route-drc): | $(call ci_status,insertion)
@@ -265,6 +269,7 @@ $(call ci_status,neighbour): | $(call ci_status,final-layout)
 $(call ci_status,gates): | $(call ci_status,neighbour)
 $(call ci_status,hold): | $(call ci_status,gates)
 $(call ci_status,hops): | $(call ci_status,hold)
+$(call ci_status,spares-routed): | $(call ci_status,hops)
 
 ci-model:
 	@scripts/ci_step.sh model python3 model/test_model.py
@@ -327,6 +332,10 @@ ci-views:
 	@scripts/ci_step.sh views $(MAKE) --no-print-directory views views-check VIEWS_SIGNOFF=build/signoff/ci-timing
 ci-xprop:
 	@scripts/ci_step.sh xprop $(MAKE) --no-print-directory xprop
+ci-spares:
+	@scripts/ci_step.sh spares $(MAKE) --no-print-directory spare-check SPARE_STAGE=synth
+ci-spares-routed:
+	@scripts/ci_step.sh spares-routed $(MAKE) --no-print-directory spare-check SPARE_STAGE=layout
 
 # setup endpoints at SS below SLACK_MAX_PS (0 unless given) grouped by class, unit and register: on the
 # placed DEF by the placement estimate (ENDPOINT_STAGE=place), or on the routed netlist and parasitics (route)
@@ -349,4 +358,5 @@ endpoint-groups: $(ENDPOINT_INPUTS_$(ENDPOINT_STAGE))
 	@python3 checks/endpoint_groups.py $(ENDPOINT_TABLE) > $(CHECK_LOGS)/endpoint_groups_$(ENDPOINT_STAGE).txt
 	@head -60 $(CHECK_LOGS)/endpoint_groups_$(ENDPOINT_STAGE).txt
 
+include checks/spares.mk
 -include tools/*.mk
