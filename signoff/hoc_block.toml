@@ -83,8 +83,3 @@ top = "hoc_tb"
 files = ["tb/hoc_tb.sv", "tb/hoc_tb_axil_monitor.sv", "tb/hoc_tb_stream_monitor.sv"]
 plusargs = ["+test=mixed"]
 defines = ["HOC_COLUMNS=9"]
-
-# the spare groups hold only kit cells whose outputs are open, so no mutant inside one can reach an output
-[[mutants.keep]]
-module = "hoc_spare_group"
-reason = "spare cells for metal-only changes, every input tied low and every output open (specification, Spare cells)"
