@@ -1,0 +1,122 @@
+# ECO 2 on the routed database of release 1.4: the plan from its netlist and DEF (python), the edit in
+# laypnr through the flow's run target, and the GDS by the flow's merge. Every input is copied or rewritten
+# only when its content changes, so the stage is redone only for a real change. ECO_BUILD names the folder,
+# and ECO_START_HASH=copy lets a dry run start from a build that is not the closing run's.
+ECO_BUILD ?= build/eco2/layout
+ECO_PLAN := $(ECO_BUILD)/plan
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_RESULTS := $(ECO_FLOW)/results
+ECO_FINAL := $(ECO_BUILD)/final
+ECO_START ?= $(HOC_BUILD)
+ECO_START_DEF := $(ECO_START)/final/hoc.def
+ECO_START_NETLIST := $(ECO_START)/final/hoc.v
+ECO_START_RESULTS := $(ECO_START)/flow/results
+ECO_START_HASH ?= eco/start_def.sha256
+ECO_THREADS := 8
+
+ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/tools/flow_stages.mak \
+	DESIGN_CONFIG=$(abspath $(ECO_FLOW)/inputs/flow/config.mk) \
+	DESIGN_HOME=$(abspath $(ECO_FLOW)/inputs) \
+	WORK_HOME=$(abspath $(ECO_FLOW)) \
+	RESULTS_DIR=$(abspath $(ECO_RESULTS)) \
+	LOG_DIR=$(abspath $(ECO_FLOW)/logs) \
+	REPORTS_DIR=$(abspath $(ECO_FLOW)/reports) \
+	OBJECTS_DIR=$(abspath $(ECO_FLOW)/objects) \
+	OPENROAD_EXE=$(FLOW_PNR) \
+	NUM_CORES=$(ECO_THREADS) \
+	-o $(abspath $(ECO_RESULTS))/1_1_yosys_canonicalize.rtlil
+
+.PHONY: eco-plan eco-layout eco-timing eco-force
+eco-plan: $(ECO_PLAN)/edit.tcl $(ECO_PLAN)/plan.txt
+
+eco-layout: $(ECO_FINAL)/hoc.def $(ECO_FINAL)/hoc.v $(ECO_FINAL)/hoc.gds $(ECO_FINAL)/hoc.spef
+
+$(ECO_PLAN)/edit.tcl $(ECO_PLAN)/plan.txt &: flow/eco2/plan.py $(ECO_PLAN)/start.v $(ECO_RESULTS)/start.def
+	@mkdir -p $(ECO_PLAN)
+	python3 flow/eco2/plan.py --netlist $(ECO_PLAN)/start.v --def $(ECO_RESULTS)/start.def \
+		--edit $(ECO_PLAN)/edit.tcl.new --plan $(ECO_PLAN)/plan.txt.new
+	@for file in edit.tcl plan.txt; do \
+		cmp -s $(ECO_PLAN)/$$file.new $(ECO_PLAN)/$$file && rm $(ECO_PLAN)/$$file.new \
+			|| mv $(ECO_PLAN)/$$file.new $(ECO_PLAN)/$$file; \
+	done
+
+# the start database, its DEF, netlist, parasitics and constraints, as copies taken as release 1.4 left
+# them, so that no rule of its flow runs again
+eco-force:
+
+eco_start_copy = @test -f $(1) || { echo "no $(1): build release 1.4 with make final first"; exit 1; }; \
+	mkdir -p $(@D); cmp -s $(1) $@ || cp $(1) $@
+
+$(ECO_RESULTS)/start.odb: eco-force
+	$(call eco_start_copy,$(ECO_START_RESULTS)/6_final.odb)
+
+$(ECO_RESULTS)/start.sdc: eco-force
+	$(call eco_start_copy,$(ECO_START_RESULTS)/6_final.sdc)
+
+$(ECO_RESULTS)/start.def: eco-force
+	$(call eco_start_copy,$(ECO_START_DEF))
+
+$(ECO_PLAN)/start.v: eco-force
+	$(call eco_start_copy,$(ECO_START_NETLIST))
+
+$(ECO_PLAN)/start.spef: eco-force
+	$(call eco_start_copy,$(ECO_START_RESULTS)/6_final.spef)
+
+$(ECO_FLOW)/inputs/%: %
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+ECO_HASH_INPUT := $(if $(filter copy,$(ECO_START_HASH)),,$(ECO_FLOW)/inputs/$(ECO_START_HASH))
+ECO_INPUTS := $(ECO_RESULTS)/start.odb $(ECO_RESULTS)/start.sdc $(ECO_RESULTS)/start.def \
+	$(ECO_FLOW)/inputs/flow/eco2/layout.tcl $(ECO_FLOW)/inputs/flow/config.mk $(ECO_HASH_INPUT) \
+	$(ECO_PLAN)/edit.tcl
+
+$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.odb &: \
+		$(ECO_INPUTS)
+	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(abspath $(ECO_FLOW)/inputs/flow/eco2/layout.tcl) RUN_LOG_NAME_STEM=eco2 \
+		ECO_START_DEF=$(abspath $(ECO_RESULTS)/start.def) \
+		ECO_START_HASH=$(if $(ECO_HASH_INPUT),$(abspath $(ECO_HASH_INPUT)),copy) \
+		ECO_EDIT=$(abspath $(ECO_PLAN)/edit.tcl) > $(ECO_FLOW)/eco2.out 2>&1 \
+		|| { tail -30 $(ECO_FLOW)/eco2.out; exit 1; }
+	@grep -E 'FLW-097[0-9]|Number of violations' $(ECO_FLOW)/logs/eco2.log | tail -20
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(ECO_FLOW_MAKE) do-gds > $(ECO_FLOW)/gds.out 2>&1 || { tail -30 $(ECO_FLOW)/gds.out; exit 1; }
+
+$(ECO_FINAL)/hoc.%: $(ECO_RESULTS)/6_final.%
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+# timing at SS and FF in both modes and both grades, eight sessions side by side; ECO_TIMING_OF=start
+# times release 1.4
+ECO_TIMING_OF ?= eco
+ECO_TIMING_DIR = $(ECO_BUILD)/timing/$(ECO_TIMING_OF)
+eco_timing_netlist = $(if $(filter start,$(ECO_TIMING_OF)),$(ECO_PLAN)/start.v,$(ECO_FINAL)/hoc.v)
+eco_timing_spef = $(if $(filter start,$(ECO_TIMING_OF)),$(ECO_PLAN)/start.spef,$(ECO_FINAL)/hoc.spef)
+
+eco-timing: $(eco_timing_netlist) $(eco_timing_spef)
+	@mkdir -p $(ECO_TIMING_DIR)
+	@for grade in 1600 1475; do for mode in func shift; do for corner in SS FF; do \
+		libs="$(call corner_libs,SS)"; [ $$corner = FF ] && libs="$(call corner_libs,FF)"; \
+		period=$$(case $$grade in 1600) echo $(GRADE_PERIOD_1600);; 1475) echo $(GRADE_PERIOD_1475);; esac); \
+		LIBERTY="$$libs" NETLIST=$(eco_timing_netlist) SPEF=$(eco_timing_spef) SDC=constraints/$$mode.sdc \
+		CLOCK_PERIOD_PS=$$period CORNER=$$corner MODE="$$grade $$mode" sta -no_splash -threads 1 -exit \
+		flow/eco2/timing.tcl > $(ECO_TIMING_DIR)/$${grade}_$${mode}_$$corner.log 2>&1 & \
+	done; done; done; wait
+	@status=0; for grade in 1600 1475; do for mode in func shift; do for corner in SS FF; do \
+		log=$(ECO_TIMING_DIR)/$${grade}_$${mode}_$$corner.log; \
+		grep -E '^(FIGURE|PATH|FAIL)' $$log || { echo "FAIL eco-timing: no result in $$log"; status=1; }; \
+		! grep -qE '^FAIL|^Error' $$log || status=1; \
+		[ $$(grep -cE '^FIGURE .* (setup|hold)_ps -?[0-9.]+$$' $$log) = 2 ] \
+			|| { echo "FAIL eco-timing: no worst setup and hold in $$log"; status=1; }; \
+		! grep -qE '^FIGURE .* (setup|hold)_ps -' $$log || { echo "FAIL eco-timing: negative slack in $$log"; status=1; }; \
+	done; done; done; [ $$status = 0 ] && echo "PASS eco-timing: setup and hold met at SS and FF in both modes at both grades"; \
+	exit $$status
+
+# the layers whose wires or vias the ECO changed, against those that it may change
+ECO_ALLOWED_LAYERS ?= M1 M2 M3 M4 V1 V2 V3
+.PHONY: eco-layers
+eco-layers: $(ECO_RESULTS)/start.def $(ECO_FINAL)/hoc.def
+	@mkdir -p $(ECO_BUILD)/checks
+	python3 flow/eco2/layers.py $^ --allowed "$(ECO_ALLOWED_LAYERS)" > $(ECO_BUILD)/checks/layers.log; \
+		status=$$?; cat $(ECO_BUILD)/checks/layers.log; exit $$status
