@@ -353,9 +353,11 @@ def main():
     # cover the literals with the widest partial products, then the register outputs themselves
     terms = []
     left = set(literals)
+    term_support = {}
     for size, net, true, support in sorted(partials, key=lambda item: (-item[0], item[1])):
         if support <= left:
             terms.append((net, true))
+            term_support[net] = support
             left -= support
     for net in sorted(left):
         # QN equals the literal where the register must be 0
@@ -644,6 +646,13 @@ def main():
         handle.write(f"\nspare cells used\t{len(plan_cells)}\n")
         handle.write(f"groups used\t{len({name.split('.')[0] for name, _ in plan_cells})}\n")
         handle.write("decode terms\t" + " ".join(f"{net}:{int(true)}" for net, true in decode_terms) + "\n")
+        register_of = {netlist.net(name, "QN"): name for name in netlist.instances
+                       if "QN" in netlist.instances[name][1]}
+        for net, true in decode_terms:
+            support = term_support.get(net, {net})
+            names = sorted(register_of.get(source, source).split("$")[0] for source in support)
+            handle.write(f"decode term\t{net} {'equals' if true else 'is the complement of'} the AND of "
+                         f"{len(names)} literals: {' '.join(names)}\n")
         handle.write(f"chain hops\t{len(hops)}, longest {max((length for _, length in hops), default=0) / 1000:.1f} um\n")
         handle.write(f"enable takes the clear at\t{enable_point}\n")
         for upper_wires, level, _, net, instance, pin, kind in sorted(choices):
