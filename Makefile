@@ -359,4 +359,5 @@ endpoint-groups: $(ENDPOINT_INPUTS_$(ENDPOINT_STAGE))
 	@head -60 $(CHECK_LOGS)/endpoint_groups_$(ENDPOINT_STAGE).txt
 
 include checks/spares.mk
+include eco/sources.mk
 -include tools/*.mk
