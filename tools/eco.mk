@@ -120,3 +120,29 @@ eco-layers: $(ECO_RESULTS)/start.def $(ECO_FINAL)/hoc.def
 	@mkdir -p $(ECO_BUILD)/checks
 	python3 flow/eco2/layers.py $^ --allowed "$(ECO_ALLOWED_LAYERS)" > $(ECO_BUILD)/checks/layers.log; \
 		status=$$?; cat $(ECO_BUILD)/checks/layers.log; exit $$status
+
+# the patched RTL synthesized by the same script, for the ECO's sign-off and as the equivalence reference
+ECO_SYNTH := build/eco2/synth
+
+.PHONY: eco-synth eco-equiv eco-views eco-views-check
+eco-synth: eco-sources
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH) SYNTH_RTL="$(ECO_RTL)"
+
+# the ECO netlist against the patched RTL; ECO_EQUIV_RTL=release names release 1.4's RTL instead, against
+# which the proof must fail
+ECO_EQUIV_RTL ?= patched
+eco-equiv: eco-sources $(ECO_FINAL)/hoc.v
+	@$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_FINAL)/hoc.v EQUIV_SCAN=1 \
+		EQUIV_HINTS=$(if $(filter release,$(ECO_EQUIV_RTL)),$(ECO_START)/synth/stages,$(ECO_SYNTH)/stages) \
+		EQUIV_RTL="$(if $(filter release,$(ECO_EQUIV_RTL)),$(SYNTH_RTL),$(ECO_RTL))" \
+		EQUIV_DIR=$(ECO_BUILD)/equiv/$(ECO_EQUIV_RTL)
+
+# hand-off views of the ECO's layout, and their check against a sign-off run of it
+ECO_VIEWS := $(ECO_BUILD)/views
+eco-views: $(ECO_RESULTS)/6_final.odb $(ECO_FINAL)/hoc.gds
+	@$(MAKE) --no-print-directory views VIEWS_DB=$(ECO_RESULTS)/6_final.odb VIEWS_GDS=$(ECO_FINAL)/hoc.gds \
+		VIEWS_DIR=$(ECO_VIEWS)
+
+eco-views-check: eco-views
+	@$(MAKE) --no-print-directory views-check VIEWS_DB=$(ECO_RESULTS)/6_final.odb VIEWS_GDS=$(ECO_FINAL)/hoc.gds \
+		VIEWS_DIR=$(ECO_VIEWS) VIEWS_DEF=$(ECO_FINAL)/hoc.def VIEWS_SIGNOFF=$(ECO_VIEWS_SIGNOFF)
