@@ -231,9 +231,10 @@ report_checks -path_delay min -scenes slow -format end -group_path_count 1
 report_checks -path_delay min -scenes fast -format end -group_path_count 1
 report_tns -digits 1
 
-# setup, then hold at both corners
+# Setup, then hold at both corners. Where hold buffers take setup slack back, the hold repair sizes cells
+# without a change of threshold: sizing all cells together with threshold swaps made 16,000 cells SLVT.
 repair_timing_helper -setup -setup_margin $::env(TREE_SETUP_MARGIN)
-repair_timing_helper -hold -hold_margin $::env(TREE_HOLD_MARGIN)
+repair_timing_helper -hold -hold_margin $::env(TREE_HOLD_MARGIN) -skip_vt_swap
 detailed_placement
 check_placement
 estimate_parasitics -placement
