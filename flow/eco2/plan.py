@@ -522,17 +522,19 @@ def main():
                     got = netlist.evaluate_with(enable, cone_values, {(instance, pin): (net, kind, clear_value)})
                 if got == wanted:
                     upper = bool(cone_layers.get(net, set()) - LOWER)
-                    choices.append((upper, levels.get(net, 9), distance(centre(instance), counter_place), net,
+                    far = distance(centre(instance), here) > HOP
+                    choices.append((upper, far, levels.get(net, 9), distance(centre(instance), counter_place), net,
                                     instance, pin, kind))
     # The gate passes the clock while ENA or SE is high, and SE takes scan_en, which is 0 in function. So the
-    # clear may join SE instead, where the net on ENA runs above M4 and the one on SE does not.
+    # clear may join SE instead, where no net of the enable's own cone within a hop keeps below M5: a chain
+    # across the die to a far point of the cone made the router move untouched nets on M5 and M6.
     test_net = netlist.net(gate, "SE")
     test_layers = read_net_layers(args.def_file, {test_net})
-    choices.append((bool(test_layers.get(test_net, set()) - LOWER), 1, distance(centre(gate), counter_place),
-                    test_net, gate, "SE", "or"))
+    choices.append((bool(test_layers.get(test_net, set()) - LOWER), distance(centre(gate), here) > HOP, 9,
+                    distance(centre(gate), counter_place), test_net, gate, "SE", "or"))
     if not choices:
         fail("no pin of the enable's cone can take the clear")
-    upper, _, _, point_net, point_instance, point_pin, kind = min(choices)
+    upper, _, _, _, point_net, point_instance, point_pin, kind = min(choices)
     point_place = centre(point_instance)
     if distance(point_place, here) <= HOP:
         point_clear, point_clear_low = clear, clear_low
@@ -655,9 +657,9 @@ def main():
                          f"{len(names)} literals: {' '.join(names)}\n")
         handle.write(f"chain hops\t{len(hops)}, longest {max((length for _, length in hops), default=0) / 1000:.1f} um\n")
         handle.write(f"enable takes the clear at\t{enable_point}\n")
-        for upper_wires, level, _, net, instance, pin, kind in sorted(choices):
+        for upper_wires, far, level, _, net, instance, pin, kind in sorted(choices):
             handle.write(f"enable point considered\t{instance}/{pin} on {net}, {kind}, level {level}"
-                         f"{', wires above M4' if upper_wires else ''}\n")
+                         f"{', wires above M4' if upper_wires else ''}{', beyond a hop' if far else ''}\n")
         handle.write(f"nets routed again\t{len(lose)}\n")
         handle.write(f"nets that gain a branch\t{len(gain)}\n")
         upper = sorted(net for net in touched if layers.get(net, set()) - LOWER)
