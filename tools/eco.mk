@@ -146,3 +146,14 @@ eco-views: $(ECO_RESULTS)/6_final.odb $(ECO_FINAL)/hoc.gds
 eco-views-check: eco-views
 	@$(MAKE) --no-print-directory views-check VIEWS_DB=$(ECO_RESULTS)/6_final.odb VIEWS_GDS=$(ECO_FINAL)/hoc.gds \
 		VIEWS_DIR=$(ECO_VIEWS) VIEWS_DEF=$(ECO_FINAL)/hoc.def VIEWS_SIGNOFF=$(ECO_VIEWS_SIGNOFF)
+
+# Release 1.4's RTL must not match the ECO netlist: only a verdict of NOT-EQUIVALENT passes, and a run
+# that gives no answer fails like any other.
+.PHONY: eco-equiv-release
+eco-equiv-release:
+	@mkdir -p $(ECO_BUILD)
+	@$(MAKE) --no-print-directory eco-equiv ECO_EQUIV_RTL=release > $(ECO_BUILD)/equiv-release.log 2>&1; \
+		grep -E '^Verdict' $(ECO_BUILD)/equiv-release.log; \
+		grep -q '^Verdict: NOT-EQUIVALENT (exit 1)' $(ECO_BUILD)/equiv-release.log \
+		&& echo "PASS eco-equiv-release: the ECO netlist differs from release 1.4's RTL" \
+		|| { echo "FAIL eco-equiv-release: no verdict of NOT-EQUIVALENT (log $(ECO_BUILD)/equiv-release.log)"; exit 1; }
