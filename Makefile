@@ -194,7 +194,27 @@ signoff:
 	signoff run signoff/hoc_1600.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)-1600 || status=1; \
 	$(MAKE) --no-print-directory views-check VIEWS_SIGNOFF=$(SIGNOFF_OUT)-1600 || status=1; \
 	signoff run signoff/hoc.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)-1475 || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
+
+# ECO 2 on the layout just built: the patched copy and its synthesis, the ECO stage and its views, the
+# ECO's own checks, and the sign-off of both grades
+.PHONY: eco-signoff eco-checks
+eco-signoff:
+	$(MAKE) --no-print-directory eco-sources eco-synth
+	$(MAKE) --no-print-directory eco-layout eco-views
+	@status=0; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	signoff run signoff/hoc_eco2_1600.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)-eco2-1600 || status=1; \
+	$(MAKE) --no-print-directory eco-views-check ECO_VIEWS_SIGNOFF=$(SIGNOFF_OUT)-eco2-1600 || status=1; \
+	signoff run signoff/hoc_eco2.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)-eco2-1475 || status=1; \
+	exit $$status
+
+eco-checks:
+	@status=0; for target in eco-model eco-cases eco-sim eco-sim-columns eco-locked eco-timing eco-layers eco-equiv \
+		eco-equiv-release; do \
+		echo "== $$target"; $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; status=1; }; \
+	done; exit $$status
 
 project-checks:
 	checks/route_drc.sh $(HOC_BUILD)/flow/reports 5_route_drc.rpt
@@ -214,7 +234,7 @@ project-checks:
 
 CI_STEPS := model cases lint function function-1600 synth place early layout cts slack insertion route \
 	route-drc final-slack timing timing-1475 final-layout neighbour gates hold hops scan equiv equiv-routed xprop \
-	views spares spares-routed
+	views spares spares-routed eco-function eco-route eco-equiv
 CI_STATUS := build/ci/status
 ci_status = $(addprefix $(CI_STATUS)/,$(1))
 
@@ -238,18 +258,21 @@ $(call ci_status,place equiv spares): $(call ci_status,synth)
 $(call ci_status,early layout cts): $(call ci_status,place)
 $(call ci_status,slack route): $(call ci_status,cts)
 $(call ci_status,insertion route-drc final-slack timing timing-1475 final-layout neighbour gates hold hops scan \
-	equiv-routed spares-routed): $(call ci_status,route)
+	equiv-routed spares-routed eco-route): $(call ci_status,route)
+$(call ci_status,eco-equiv): $(call ci_status,eco-route eco-function)
 $(call ci_status,views): $(call ci_status,timing)
 
-# sources lane: model cases lint xprop function function-1600
+# sources lane: model cases lint xprop function function-1600 eco-function
 $(call ci_status,cases): | $(call ci_status,model)
 $(call ci_status,lint): | $(call ci_status,cases)
 $(call ci_status,xprop): | $(call ci_status,lint)
 $(call ci_status,function): | $(call ci_status,xprop)
 $(call ci_status,function-1600): | $(call ci_status,function)
+$(call ci_status,eco-function): | $(call ci_status,function-1600)
 
-# flow lane: synth place cts route timing timing-1475
+# flow lane: synth place cts route timing timing-1475 eco-route
 $(call ci_status,timing-1475): | $(call ci_status,timing)
+$(call ci_status,eco-route): | $(call ci_status,timing-1475)
 
 # side lane of 2: equiv spares early scan equiv-routed views
 $(call ci_status,spares): | $(call ci_status,equiv)
@@ -259,7 +282,7 @@ $(call ci_status,equiv-routed): | $(call ci_status,scan)
 $(call ci_status,views): | $(call ci_status,equiv-routed)
 
 # side lane of 1: layout slack insertion route-drc final-slack final-layout neighbour gates hold hops
-# spares-routed
+# spares-routed eco-equiv
 $(call ci_status,slack): | $(call ci_status,layout)
 $(call ci_status,insertion): | $(call ci_status,slack)
 $(call ci_status,route-drc): | $(call ci_status,insertion)
@@ -270,6 +293,7 @@ $(call ci_status,gates): | $(call ci_status,neighbour)
 $(call ci_status,hold): | $(call ci_status,gates)
 $(call ci_status,hops): | $(call ci_status,hold)
 $(call ci_status,spares-routed): | $(call ci_status,hops)
+$(call ci_status,eco-equiv): | $(call ci_status,spares-routed)
 
 ci-model:
 	@scripts/ci_step.sh model python3 model/test_model.py
@@ -336,6 +360,14 @@ ci-spares:
 	@scripts/ci_step.sh spares $(MAKE) --no-print-directory spare-check SPARE_STAGE=synth
 ci-spares-routed:
 	@scripts/ci_step.sh spares-routed $(MAKE) --no-print-directory spare-check SPARE_STAGE=layout
+# ECO 2: the patched copy's model, cases and benches; the ECO stage on the layout just built, whose DEF must
+# be the closing run's, with its layers and timing at both grades; and its equivalence both ways
+ci-eco-function:
+	@scripts/ci_step.sh eco-function $(MAKE) --no-print-directory eco-model eco-cases eco-sim eco-locked
+ci-eco-route:
+	@scripts/ci_step.sh eco-route $(MAKE) --no-print-directory eco-layout eco-layers eco-timing
+ci-eco-equiv:
+	@scripts/ci_step.sh eco-equiv $(MAKE) --no-print-directory eco-synth eco-equiv eco-equiv-release
 
 # setup endpoints at SS below SLACK_MAX_PS (0 unless given) grouped by class, unit and register: on the
 # placed DEF by the placement estimate (ENDPOINT_STAGE=place), or on the routed netlist and parasitics (route)

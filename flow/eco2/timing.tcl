@@ -1,5 +1,5 @@
 # Timing of a layout of ECO 2 or of its start, one grade, mode and corner a session: the worst setup and hold
-# slack, and those of the counter's data pins and its clock gate's enable, which the clear reaches.
+# slack, and those of the counter's data pins and its clock gate's enables, which the clear reaches.
 foreach name {LIBERTY NETLIST SPEF SDC CORNER MODE CLOCK_PERIOD_PS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL eco2_timing: $name is not set"
@@ -27,8 +27,8 @@ puts "FIGURE $tag setup_ps [slack_of [find_timing_paths -path_delay max]]"
 puts "FIGURE $tag hold_ps [slack_of [find_timing_paths -path_delay min]]"
 
 set data [get_pins -of_objects [get_cells {blender.mismatch_count*}] -filter "lib_pin_name == D"]
-set enable [get_pins blender.count_gate.gate/ENA]
-if {[llength $data] != 16 || [llength $enable] != 1} {
+set enable [get_pins {blender.count_gate.gate/ENA blender.count_gate.gate/SE}]
+if {[llength $data] != 16 || [llength $enable] != 2} {
   puts "FAIL eco2_timing: [llength $data] counter data pins and [llength $enable] gate enables"
   exit 1
 }
