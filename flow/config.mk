@@ -65,7 +65,10 @@ export TREE_MACRO_GATE = ICGx8DC_ASAP7_75t_L
 # macro clock feeds: the farthest tree buffer that may feed a macro gate (um), how far ahead of the
 # registers' mean the macros are clocked (ps, at SS by the placement estimate), and the window (ps) that
 # the feed's arrival must fall in
-export TREE_MACRO_REACH = 60
+# The reach is 150 um because the store_low gate in the north-east corner found no feed in its window
+# within 60 um once the spare flops joined the tree, and its pin, 27 ps after the registers' mean, then
+# bounded the routed trim of the whole tree at 348 ps of mean insertion.
+export TREE_MACRO_REACH = 150
 export TREE_MACRO_LEAD = 20
 export TREE_MACRO_WINDOW = 6
 # Latest register or macro clock pin by the placement estimate, never exceeded. Routed and extracted, the
