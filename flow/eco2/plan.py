@@ -125,8 +125,8 @@ class Netlist:
             layer = following
         return seen
 
-    def evaluate(self, net, values, memo):
-        # values and results are integers of SAMPLES bits
+    def evaluate(self, net, values, memo, mask=(1 << SAMPLES) - 1):
+        # values and results are integers of one sample a bit, as wide as the mask
         if net in values:
             return values[net]
         if net in memo:
@@ -136,8 +136,8 @@ class Netlist:
         key = (master, pin)
         if key not in self.functions:
             self.functions[key] = python_function(self.cells[master][0][pin][1])
-        inputs = {name: self.evaluate(source, values, memo) for name, source in self.inputs(instance).items()}
-        memo[net] = eval(self.functions[key], {}, inputs) & ((1 << SAMPLES) - 1)
+        inputs = {name: self.evaluate(source, values, memo, mask) for name, source in self.inputs(instance).items()}
+        memo[net] = eval(self.functions[key], {}, inputs) & mask
         return memo[net]
 
     def evaluate_with(self, net, values, changes, memo=None):
@@ -316,14 +316,18 @@ def main():
                             (r"regs\.axil_bvalid\S*", False), (r"regs\.write_waiting\S*", False)):
         literals[netlist.net(netlist.register(pattern), "QN")] = wanted
     # QN carries the complement of each register, so a literal is true where its net equals not wanted
-    random.seed(2)
-    values = {net: random.getrandbits(SAMPLES) for net in literals}
-    full = (1 << SAMPLES) - 1
+    # existing nets of the register block that are an AND of some literals, at either polarity, checked
+    # over every assignment of their support, since a wide AND is 0 in almost every random sample
+    def truth_table(support):
+        size = 1 << len(support)
+        everything = (1 << size) - 1
+        values = {}
+        for index, source in enumerate(support):
+            half = 1 << index
+            block = ((1 << half) - 1) << half
+            values[source] = block * (everything // ((1 << (2 * half)) - 1))
+        return values, everything
 
-    def literal_value(net):
-        return (~values[net] & full) if literals[net] else values[net]
-
-    # existing nets of the register block that are an AND of some literals, at either polarity
     roots = []
     for name in netlist.instances:
         if name.startswith("regs.") and not netlist.combinational(name):
@@ -334,20 +338,22 @@ def main():
     for root in roots:
         candidates |= netlist.cone(root, 12)
     partials = []
-    memo = {}
     for net in sorted(candidates):
         if net in literals or net not in netlist.driver or not netlist.combinational(netlist.driver[net][0]):
             continue
         support = netlist.support(net, len(literals))
         if not support or not support <= set(literals) or len(support) < 2:
             continue
-        product = full
+        support = sorted(support)
+        values, everything = truth_table(support)
+        product = everything
         for source in support:
-            product &= literal_value(source)
-        got = netlist.evaluate(net, values, memo)
+            # QN carries the complement of each register, so a literal is true where its net equals not wanted
+            product &= (~values[source] & everything) if literals[source] else values[source]
+        got = netlist.evaluate(net, values, {}, everything)
         if got == product:
             partials.append((len(support), net, True, frozenset(support)))
-        elif got == (~product & full):
+        elif got == (~product & everything):
             partials.append((len(support), net, False, frozenset(support)))
 
     # cover the literals with the widest partial products, then the register outputs themselves
@@ -386,43 +392,30 @@ def main():
     def connect(name, pin, net):
         edits.append((name, pin, net))
 
-    # an AND tree of NAND2 and NOR2 by polarity: two true terms give a complemented product, two
-    # complemented ones a true product
-    level = 0
-    while len(terms) > 1:
-        level += 1
-        true_terms = [term for term in terms if term[1]]
-        false_terms = [term for term in terms if not term[1]]
-        following = []
-        for group_terms, kind in ((true_terms, "nand2"), (false_terms, "nor2")):
-            while len(group_terms) >= 2:
-                (a, _), (b, _) = group_terms.pop(0), group_terms.pop(0)
-                near = mean([driver_place(a), driver_place(b)])
-                cell = None
-                for index in (0, 1):
-                    taken = spares.take([f"{kind}_{index}"], near, f"decode level {level}")
-                    if taken:
-                        cell = taken[1][0]
-                        plan_cells.append((cell, f"decode level {level}"))
-                        break
-                if cell is None:
-                    fail(f"no free {kind} for the decode")
-                connect(cell, "A", a)
-                connect(cell, "B", b)
-                following.append((output(cell), kind == "nor2"))
-            following.extend(group_terms)
-        if len(following) == len(terms):
-            # one term of each polarity is left: turn the complemented one
-            net, _ = next(term for term in following if not term[1])
-            group, (cell,) = use(["inv_0"], driver_place(net), f"decode level {level}")
-            connect(cell, "A", net)
-            following = [term for term in following if term[0] != net] + [(output(cell), True)]
-        terms = following
-    clear, clear_true = terms[0]
-    if not clear_true:
-        group, (cell,) = use(["inv_0"], driver_place(clear), "decode polarity")
-        connect(cell, "A", clear)
-        clear = output(cell)
+    # The AND of the terms in two stages of polarity: true terms become complemented products by NAND2 (a
+    # lone one by an inverter), and complemented terms are joined by OR2, which keeps them complemented, so
+    # that the decode ends in the clear's complement.
+    def gate(kinds, inputs, purpose):
+        for kind in kinds:
+            taken = spares.take([kind], mean([driver_place(net) for net in inputs]), purpose)
+            if taken:
+                cell = taken[1][0]
+                plan_cells.append((cell, purpose))
+                for pin, net in zip(("A", "B"), inputs):
+                    connect(cell, pin, net)
+                return output(cell)
+        fail(f"no free {' or '.join(kinds)} for {purpose}")
+
+    true_terms = [net for net, true in terms if true]
+    false_terms = [net for net, true in terms if not true]
+    while true_terms:
+        if len(true_terms) >= 2:
+            false_terms.append(gate(["nand2_0", "nand2_1"], [true_terms.pop(0), true_terms.pop(0)], "decode"))
+        else:
+            false_terms.append(gate(["inv_0", "inv_1"], [true_terms.pop(0)], "decode"))
+    while len(false_terms) > 1:
+        false_terms.append(gate(["or2"], [false_terms.pop(0), false_terms.pop(0)], "decode"))
+    decoded = false_terms[0]
 
     # the counter, its clock gate and the counter's data nets
     counter = [netlist.register(rf"blender\.mismatch_count\[{bit}\]\S*") for bit in range(16)]
@@ -466,13 +459,17 @@ def main():
             here = spares.place[name]
         return net, here
 
-    clear_source = driver_place(clear)
-    clear, here = chain(clear, clear_source, counter_place, "clear chain to the counter")
+    clear_source = driver_place(decoded)
+    decoded, here = chain(decoded, clear_source, counter_place, "clear chain to the counter")
 
-    # the clear's complement, beside the counter
-    group, (invert,) = use(["inv_1"], counter_place, "clear complement")
-    connect(invert, "A", clear)
-    clear_low = output(invert)
+    # the complement drives the sixteen data gates around the counter through a strong buffer, and an
+    # inverter gives the clear itself for the clock gate
+    group, (driver,) = use(["buf_strong"], counter_place, "clear complement for the data bits")
+    connect(driver, "A", decoded)
+    clear_low = output(driver)
+    group, (invert,) = use(["inv_1"], centre(gate), "clear for the clock gate")
+    connect(invert, "A", decoded)
+    clear = output(invert)
 
     # The enable gains the clear at a pin of its cone whose net keeps below M5, so that no upper wire moves:
     # the net on that pin becomes an OR of itself and the clear, or an AND with the clear's complement where
