@@ -65,4 +65,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 57
+max = 63

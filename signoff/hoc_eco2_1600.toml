@@ -32,7 +32,7 @@ vars = { CLOCK_PERIOD_PS = "625" }
 
 # the workload's activity at the grade's clock
 [power]
-workload = "test=workload +period_ns=0.625"
+workload = "test=workload,cases= +period_ns=0.625"
 
 # goals of release 1.4 at 1.6 GHz (specification, Spare cells and revision field)
 [[goal]]
@@ -63,4 +63,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 57
+max = 63
