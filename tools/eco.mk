@@ -157,3 +157,12 @@ eco-equiv-release:
 		grep -q '^Verdict: NOT-EQUIVALENT (exit 1)' $(ECO_BUILD)/equiv-release.log \
 		&& echo "PASS eco-equiv-release: the ECO netlist differs from release 1.4's RTL" \
 		|| { echo "FAIL eco-equiv-release: no verdict of NOT-EQUIVALENT (log $(ECO_BUILD)/equiv-release.log)"; exit 1; }
+
+# picture of the reconnected spares, over a window of the ECO layout (um)
+ECO_PICTURE_AREA ?= 0 95 65 155
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/eco2.png
+
+$(ECO_BUILD)/eco2.png: $(ECO_FINAL)/hoc.def $(ECO_PLAN)/plan.txt flow/eco2/picture.py
+	$(PYTHON_EXE) flow/eco2/picture.py --def $(ECO_FINAL)/hoc.def --lef $(FLOW_HOME)/platforms/asap7/lef \
+		--plan $(ECO_PLAN)/plan.txt --area $(ECO_PICTURE_AREA) --png $@
