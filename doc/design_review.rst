@@ -7,6 +7,7 @@ Findings R19 to R21 come from the review of the plan of release 1.1 (SRAM clock 
 Findings R22 to R24 come from the review of the plan of ECO 1 (release 1.2, depth 0 out of band and the new ID), made on the routed database of release 1.1.
 Findings R25 to R29 come from the review of the plan of release 1.3 (a speed grade at 1.6 GHz, drop-in for release 1.2), which had the draft limits of the grade and the documents and run records of release 1.2 as well.
 That review recomputed the throughput goal, the scaled macro power, the goals on power and area, the inside share of ``axil_`` and the loss of 53 ps by class of path, and found them right.
+Findings R30 to R33 come from the review of the plan of release 1.4 (spare cells and a revision field in metal, on a new layout at 625 ps) and of the change in metal only that its base must allow (ECO 2).
 Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the bench run or layout run that covers it.
 Bench runs are named by their plusarg.
 
@@ -164,6 +165,26 @@ Bench runs are named by their plusarg.
      - low
      - The latency is exactly 6 in the limits of the 1.6 GHz grade, and a goal of exactly 6 stands in the 1.475 GHz configuration.
      - FIGURE latency_cycles of ``+test=workload`` against the goals of both configurations
+   * - R30
+     - Synthesis set dont_touch only on the clock gates, so it removes every spare cell, whose outputs are open, and the unused tie of each revision pair. Held with dont_touch, the ties are still replaced by the flow's tie repair in the floorplan step, which runs before the floorplan hook and gives every load a tie of its own, and the scan swap turns the spare flip-flop into a scan flop that the stitch puts on a chain.
+     - high
+     - Every spare and revision cell is marked keep in the RTL and held by dont_touch in synthesis and, with its tie net, in the first step of the floorplan, before the tie repair. The spare flip-flops are neither swapped nor stitched, and are released only while the clock tree is built, because the tree builder stops at a sink held by dont_touch (specification, section Spare cells).
+     - ``make spare-check`` after synthesis (``SPARE_STAGE=synth``) and after routing (``SPARE_STAGE=layout``): every group complete with its own tie, every placed standard cell within 20 um of a complete group, every spare cell on its site, the revision pairs side by side, no spare flip-flop on a chain. It was seen to fail on a layout with a spare cell moved and one missing, and on a netlist with a group missing. The scan-chain check, with its 16 chains of equal length as in release 1.3
+   * - R31
+     - The register block lies by the ``axil_`` pins in the north-west (first placed at about (47, 146) um) and the blender by the east edge (about (213, 79) um), so a signal between them crosses about 233 um on M2 to M4. One spare buffer driving that wire gives about 360 ps of transition at the far end, over the library's 320 ps, and the reach of 20 um does not plan for the crossing.
+     - medium
+     - Every group has a strong buffer (BUFx8) that drives 40 um of M4 within the slew limit, and a signal across the die is carried by a chain of them, at most 40 um a hop. The dry run of ECO 2 predicts the chain and the slack of its ``cfg_clk`` to ``clk`` path at 625 ps (about 90 ps estimated).
+     - ``make spare-check``, which holds ``buf_strong`` as a BUFx8 in every group, and the ECO 2 dry run on a copy of the routed database of release 1.4, with its predicted chain and slack
+   * - R32
+     - The base routes signals up to M7, and the ECO script destroys and reroutes every touched net whole. If the net that feeds the counter's reset term (a branch of the blender's reset leaf across the east edge), or any other touched net, has one segment on M5 to M7 or one V4 via, routing it again changes that layer, and the frozen check of M5 to M9 fails.
+     - medium
+     - The clear enters on the counter's local nets. The dry run lists every touched net with the layers of its wires. Such a net keeps its wires and gets new branches on M2 to M4, or else the layers that change are recorded with their reason as the ECO's mask count and the frozen check holds the rest.
+     - the ECO 2 dry run's list of touched nets and their layers
+   * - R33
+     - Coverage points come from line coverage, and the spare wrapper holds only kit-cell instances, so a coverage exclusion of it matches nothing and fails the coverage check in the first CI run.
+     - low
+     - No coverage exclusion is written for the spare wrapper, and no mutation entry either. The mutant draw reads the RTL as Yosys does, which drops a module with no outputs, so no mutant can fall in the wrapper, and an entry that kept it out of mutation matched no instance and failed the mutant check.
+     - the coverage and mutant checks in CI (``make ci``) on the release 1.4 RTL, with no exclusion and no mutation entry for ``hoc_spare_group``
 
 Weaknesses that remain
 ----------------------

@@ -179,6 +179,7 @@ Scan
 
 The block holds 16 scan chains of 1,373 to 1,374 flip-flops (21,983 in all), from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the south edge, with ``scan_en`` selecting shift.
 The chains invert, because the kit's scan flip-flop has only an inverted output, and chain 0 passes from the ``cfg_clk`` registers to the ``clk`` registers through a lockup latch.
+The 87 spare flip-flops of release 1.4 are on no chain.
 Shift is timed at 100 MHz (a 10 ns period on both clocks) with every port driven and strobed within 3 ns, and ``scan_en`` must stay low in functional operation.
 The chains are ordered by clock branch after the clock tree is built (specification, Scan), and the order of each chain is in build/hoc/flow/reports/scan_chains_tree.txt of a flow run; no ATPG patterns come with this release.
 
@@ -229,10 +230,10 @@ These shares hold only if the top level joins every M9 strap of both nets along 
 Hand-off views
 --------------
 
-The block is released to chip integration as release 1.3 in the views below.
+The block is released to chip integration as release 1.4 in the views below.
 ``make views`` writes them from the flow's final stage into build/hoc/views, and rewrites a view only when its inputs change.
 Release 1.2's views were written at its release commit by the ECO stage's own target.
-Release 1.3 is a new layout, so every view differs from release 1.2's, while its LEF keeps the outline and every pin's layer and position.
+Releases 1.3 and 1.4 are new layouts, so every view of each differs from the release before, while the LEF keeps the outline and every pin's layer and position.
 The inputs and the folder can be given as ``VIEWS_DB``, ``VIEWS_GDS`` and ``VIEWS_DIR``.
 
 .. list-table::
@@ -351,6 +352,41 @@ It is one new layout that must sign off at 1.6 GHz and at 1.475 GHz, and it repl
 Nothing else changes for the integrator: the ports, every pin's edge, layer, position and order, the outline, the register map, the ID (0x484F4302), the cycle counts with the latency of 6 cycles, the 16 scan chains and scan shift at 100 MHz.
 The display pipe's average rate in cycles follows the grade (section Rates).
 The insertion delays, port slacks, power and IR drop given in the sections above were measured on earlier releases at 1.475 GHz, and those of release 1.3 are in its run record ("Release 1.3").
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 laid out again with spare cells and a revision field that metal can change, so that a later change of function can be made in metal only.
+It signs off at 1.6 GHz and at 1.475 GHz like release 1.3, and it replaces release 1.3 with no change at the top level beyond the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+     - release 1.4
+   * - spare cells
+     - none
+     - 87 groups of 15 cells (1,305 in all) over the core, on no scan chain
+   * - ID bits 7:0
+     - a constant of the netlist
+     - eight pairs of tie cells, one pair a bit, reading 0x02
+   * - starting utilization
+     - 63.6%
+     - 64.0%
+   * - standard-cell area
+     - 13,910.9 um2
+     - 14,316 um2
+   * - hand-off views
+     - release 1.3's layout
+     - one GDS, LEF, netlist and SPEF of the new layout, with Liberty models and SDC files for each grade
+
+Nothing else changes for the integrator: the ports, every pin's edge, layer, position and order, the outline, the register map, the ID (0x484F4302), the clocks of both grades, the cycle counts with the latency of 6 cycles, the 16 scan chains, scan shift at 100 MHz and the form of every hand-off view.
+The netlists hold the spare cells with their outputs open and one tie of each revision pair without a load, and a top-level check of unloaded outputs must allow them.
+The spare flip-flops hang on the ``clk`` tree and drive nothing.
+The spare and revision cells add 147.8 um2, so the starting utilization and the standard-cell area rise slightly.
+A later release that changes the function in metal only keeps every base layer of release 1.4 and changes only the metal and via layers that it names, and it may raise the revision field of ID.
+The release 1.3 figures are from its run record ("Release 1.3").
 
 Weaknesses that remain
 ----------------------

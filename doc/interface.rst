@@ -38,8 +38,9 @@ While the logic behind a port is in reset, the port accepts nothing: every ``_tr
 Speed grades
 ------------
 
-Release 1.3 has two speed grades on one layout.
+Releases 1.3 and 1.4 each have two speed grades on one layout.
 Apart from the clock periods and the rates in cycles that follow from them (section Latency and rates), every port, register and cycle count in this document is the same at both grades and the same as in release 1.2.
+Release 1.4 changes nothing at the ports or in the register map. Only the source of the ID's revision field changes (section Registers), and ID reads 0x484F4302 as before.
 
 .. list-table::
    :header-rows: 1
@@ -279,10 +280,16 @@ Registers
      - description
    * - 0x0000
      - ID
-     - 31:0
+     - 31:8
      - RO
-     - 0x484F4302
-     - block identifier and version; bits 1:0 read 10 from release 1.2 (ECO 1) on, and read 01 in release 1.1
+     - 0x484F43
+     - block identifier
+   * -
+     -
+     - 7:0
+     - RO
+     - 0x02
+     - revision field, 0x03 from release 1.5 (ECO 2) on, 0x02 from release 1.2 (ECO 1) to release 1.4 and 0x01 in release 1.1. From release 1.4 on it is set in metal, and a change made in metal only may raise it. ID reads the same during and after either reset.
    * - 0x0004
      - CTRL
      - 0
@@ -352,9 +359,9 @@ Registers
    * - 0x001C
      - MISMATCH
      - 15:0
-     - RO
+     - RO, WC
      - 0
-     - tiles dropped or composited with a zero mask by the pairing rule, saturating at 0xFFFF; cleared by a core reset
+     - tiles dropped or composited with a zero mask by the pairing rule, saturating at 0xFFFF; cleared by a core reset and, from release 1.5 on, by any write (up to release 1.4 a write is ignored)
    * - 0x0020
      - TILES
      - 15:0
@@ -370,6 +377,11 @@ Registers
 
 A channel count of 0, or above 16, acts as 16.
 Writes to read-only registers and to unmapped addresses are ignored and answered OKAY. Reads of unmapped addresses return zero with OKAY.
+From release 1.5 on, a write to MISMATCH clears it and is answered OKAY, whatever its data and strobes. The configuration reset does not clear it.
+The register block decodes the write in one ``cfg_clk`` cycle, at whose end ``axil_bvalid`` rises, and MISMATCH, which counts on ``clk``, is cleared at both ``clk`` edges of that cycle: the edge at which ``axil_bvalid`` rises (the response edge) and the edge before it.
+The clear takes precedence at both edges, so an event that the pairing rule counts at either of them is lost. An event counted at an earlier edge is cleared with the rest of the count, and one counted after the response edge counts from 0.
+A tag difference between ``pass_`` and ``virt_`` start beats is counted at the ``clk`` edge at which the dropped stream's ``_tready`` rises, when no more than one beat of that stream waits in the block.
+Once at 0xFFFF, MISMATCH stays there until a write or a core reset clears it, and then counts from 0 again.
 Register writes take effect on the register at once. A tile uses the settings (BAND, DEPTH, CHANNELS and BLEND) copied on its first ISP beat, so a write while a tile runs changes only later tiles.
 Clearing ENABLE lets the tile being loaded and every tile in flight finish. Setting it again makes the next ISP start beat begin a tile.
 
@@ -413,3 +425,17 @@ Where requests meet
      - tiles in flight are dropped, every stream's ``_tready`` and ``_tvalid`` are low while it lasts, inputs are then dropped up to their next start beat, and the registers keep their values; the memories keep their contents
    * - configuration reset alone
      - registers return to their reset values, so ENABLE clears and the core finishes its tiles in flight; the AXI4-Lite ready and valid outputs are low while it lasts
+   * - write to MISMATCH and an event of the pairing rule (release 1.5)
+     - the write wins: an event counted at the response edge or at the ``clk`` edge before it is lost, and MISMATCH reads 0 once the write is answered; an event counted at a later edge counts from 0
+   * - write and read of MISMATCH taken in the same cycle (release 1.5)
+     - the read returns 0; a read taken one ``cfg_clk`` cycle before the write returns the count before the clear
+   * - write to MISMATCH during a core reset (release 1.5)
+     - answered OKAY, with no lasting effect: MISMATCH is 0 while the core is in reset and counts from 0 after it
+   * - read or write of MISMATCH in the first cycles after a core reset (release 1.5)
+     - a read returns 0; a write is answered OKAY, and against an event in those cycles, such as a tag difference between start beats that waited through the reset, the first row of release 1.5 applies
+   * - configuration reset alone, for MISMATCH
+     - MISMATCH keeps its count, because it counts on the core side
+   * - requests waiting at the end of a configuration reset (release 1.5)
+     - they are taken in the first cycle after it, at the sixth ``cfg_clk`` edge after ``cfg_rst_n`` rises: a read of MISMATCH returns the count kept through the reset, a write to it clears it and is answered OKAY, a read taken with that write returns 0, and ID reads 0x484F4303
+   * - configuration reset during a write to MISMATCH (release 1.5)
+     - the response is lost; MISMATCH is cleared if the register block decoded the write before the reset reached it, and keeps its count otherwise; a write answered OKAY has cleared it

@@ -5,6 +5,7 @@ bombazine-hoc is the hand-occlusion compositor of the headset SoC.
 For each 16 x 16 tile of the eighth-resolution mask it runs a four-layer 3 x 3 convolutional network on an array of INT8 multiply-accumulates, turns the final logit into an 8-bit mask, blends it with last frame's mask, upsamples it by eight, feathers it, and uses it to composite virtual content over the camera passthrough, two pixels a cycle.
 It is one flat ASAP7 block of about 80,000 standard cells and 14 SRAM macros, closed at 1.475 GHz at the slow corner (SS, 0.63 V, 100 C).
 Release 1.3 adds a speed grade at 1.6 GHz, on one layout that must sign off at both clocks (section Speed grade at 1.6 GHz).
+Release 1.4 adds spare cells and a revision field that metal alone can change (section Spare cells and revision field).
 The ports and registers are given in the interface document; this document gives the function, the organisation and the implementation plan.
 
 Data flow
@@ -46,6 +47,9 @@ Data flow
    * - ``hoc_sram_256x64``, ``hoc_rf_64x64``, ``hoc_clock_gate``, ``hoc_sync``
      -
      - wrappers of the SRAM macros, the ICG cell and the reset synchronizer
+   * - ``hoc_spare_group``, ``hoc_metal_id``
+     -
+     - a group of spare cells and the revision field of ID, kit cells only (section Spare cells and revision field)
 
 Arithmetic
 ----------
@@ -684,6 +688,7 @@ Each clock is walked from its port through buffers and clock gates, and the flop
 The order is cut into the 16 chains, so a hop leaves a leaf, a buffer or a gate's group only where the walk has to.
 No flop moves.
 Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``.
+The spare flip-flops of release 1.4 stay plain and are on no chain (section Spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -1155,3 +1160,182 @@ The macro power for the IR drop analysis scales with the clock, because each acc
 The power goal at 1.6 GHz is release 1.1's 90 mW scaled by 1.6 / 1.475, and the area goal is release 1.2's 13,852.4 um2 plus 5%.
 A netlist 5% larger than release 1.2's starts at about 64.9% in the fixed outline, so the starting utilization is recorded with a ceiling of 65% in place of the floorplan check's 63% within 0.5%, which held until release 1.2.
 The figures that release 1.3 measured against both columns are in its run record ("Release 1.3").
+
+Spare cells and revision field
+------------------------------
+
+Release 1.4 is release 1.3 laid out again with spare cells and a revision field that metal alone can change.
+The layout of release 1.3 holds no cell that a later change could use, so any change of function in it would need new base layers and a full mask set.
+The RTL of release 1.4 is that of release 1.3 with two wrappers added, 87 spare groups in the top and the revision field in the register block, and the new layout is closed at 625 ps and signed off at both grades.
+It is a drop-in replacement for release 1.3 (commit ed0df8f): the ports, the outline and every pin's layer and position, the register map, the ID (0x484F4302), the function, every stated cycle count and the 16 scan chains are unchanged.
+
+Spare cells
+~~~~~~~~~~~
+
+A spare group (``hoc_spare_group``) holds 15 LVT cells of the kit.
+Every input of a group is tied low by the group's own tie cell, and every output is left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - cell
+     - note
+   * - ``tie_low``
+     - TIELOx1
+     -
+   * - ``inv_0``, ``inv_1``
+     - INVx2
+     -
+   * - ``buf_0``
+     - BUFx2
+     -
+   * - ``buf_strong``
+     - BUFx8
+     - drives 40 um of M4 within the slew limit
+   * - ``nand2_0``, ``nand2_1``
+     - NAND2x1
+     -
+   * - ``nor2_0``, ``nor2_1``
+     - NOR2x1
+     -
+   * - ``and2``
+     - AND2x2
+     -
+   * - ``or2``
+     - OR2x2
+     -
+   * - ``aoi22``
+     - AOI22x1
+     -
+   * - ``oai22``
+     - OAI22x1
+     -
+   * - ``xor2``
+     - XOR2x1
+     -
+   * - ``flop``
+     - DFFHQNx1
+     - clock on the ``clk`` tree, D on the tie
+
+A group takes 6.264 um of row, 1.69 um2.
+
+The groups stand on a grid of 12 x 8 points over the 226.8 x 151.2 um core, at a pitch of 18.9 um in both directions, each point at the centre of its grid cell.
+The group of column *c* from the west and row *r* from the south, both counted from 0, is the top's instance ``spare_CC_RR`` with the two numbers in two digits (``spare_04_02`` is column 4, row 2).
+Every placed standard cell must lie within 20 um of a group, counted as ``|dx| + |dy|`` from the centre of the cell to the centre of the group.
+No point of a grid cell is more than 9.45 + 9.45 = 18.9 um from its centre, which leaves about 1 um for a group that cannot stand exactly on its point.
+Under a macro and its halo the rows are cut.
+A grid point there is left out of the RTL where the groups around it still reach every row, and otherwise its group takes the free sites nearest to the point.
+Nine points are left out, six under the feature banks and three under the weight banks: ``spare_00_00``, ``spare_10_00``, ``spare_00_01``, ``spare_04_01``, ``spare_07_01``, ``spare_10_01``, ``spare_03_06``, ``spare_06_06`` and ``spare_03_07``.
+That leaves 87 groups of 1,305 cells and 147.1 um2.
+
+The layout script places the groups before global placement and fixes them.
+Slices, taps and macros are placed before them, so the groups stay off the slice sites and outside the macro halos, and in the array region they fill the gaps between the slice columns.
+Each cell of a group goes to the free site nearest the grid point, the widest cell first.
+The script writes the site of every spare cell to a table, and after routing every spare cell must still stand on its site.
+
+The spare flip-flop's clock pin hangs on the ``clk`` tree like any register and its D input is on the group's tie, so a change that uses it connects D and QN and touches no clock net.
+The spare flip-flops are not swapped for scan flops and are on no chain, so they leave the 16 chains as they are.
+They count as plain flip-flops in the starting utilization.
+
+Synthesis would remove every spare cell, since no output has a load, and the flow's tie repair in the floorplan step would replace each group's tie by one tie beside every input.
+The spare cells are therefore marked keep in the RTL and held by dont_touch in synthesis, and the first step of the floorplan holds them again with their tie nets, before the tie repair.
+The tree builder stops at a sink held by dont_touch, so the spare flip-flops are released while the clock tree is built and held again after it.
+The spare check (``make spare-check``) holds the rules of this section after synthesis and after routing.
+The groups hold no procedure, branch or output, so the bench's coverage counts nothing in them, and the mutant draw, which reads the RTL as Yosys does, drops them, so that no mutant falls in one. Neither a coverage exclusion nor a mutation entry is written for them.
+
+The groups serve a change of function made in metal only, such as ECO 2.
+Wherever such a change falls, the cells that it needs lie within 20 um.
+A signal that must cross the die is carried from group to group by the strong buffers, in hops of at most 40 um.
+
+Revision field
+~~~~~~~~~~~~~~
+
+Bits 7:0 of the ID register come from ``hoc_metal_id``, which the register block instantiates as ``regs.metal_id``.
+Each bit is a pair of tie cells, a TIEHIx1 ``bitN_high`` and a TIELOx1 ``bitN_low``, and the bit's net joins the cell that the value names.
+The two cells of a pair stand side by side in one row, the high cell west of the low one, so that a metal edit of a few microns moves the bit from one to the other.
+The eight pairs are placed beside the read multiplexer that takes the bits, once global placement has put it, and fixed.
+They are held like the spare cells, so that the open cell of each pair stays.
+The field reads 0x02, so ID still reads 0x484F4302.
+
+Targets of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 must meet the targets of release 1.3 at both grades (section Targets of the grades), with the spare and revision cells counted in the area and the utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - release 1.3
+     - release 1.4
+   * - setup at SS with 5% OCV and 20 ps uncertainty
+     - met at 677.97 ps and at 625 ps
+     - the same
+   * - hold at SS and FF, ``func`` and ``shift``
+     - met
+     - the same
+   * - clock insertion, every clock pin, routed at SS
+     - at most 380 ps
+     - the same
+   * - port budgets against the neighbours' clock at 380 ps
+     - met at both grades
+     - the same
+   * - SLVT share of cells
+     - at most 28%
+     - the same
+   * - static IR drop per rail
+     - at most 3%, macros at 3.0 and 1.5 mW at 1.475 GHz and at 3.26 and 1.63 mW at 1.6 GHz
+     - the same
+   * - power in the workload
+     - at most 90 mW at 1.475 GHz and 97.6 mW at 1.6 GHz
+     - the same
+   * - standard-cell area
+     - at most 14,545 um2
+     - the same, spare and revision cells included
+   * - cycles a tile (FIGURE tile_cycles)
+     - at most 41,808 at 1.475 GHz and 40,816 at 1.6 GHz
+     - the same
+   * - latency (FIGURE latency_cycles)
+     - exactly 6
+     - the same
+   * - outline and pins
+     - die 231.12 x 155.52 um and every pin's layer and position as in release 1.2, starting utilization recorded and at most 65%
+     - the same
+   * - hold buffers
+     - at most 2,500, with the bound on scan hops of section Scan
+     - the same
+   * - slices, chains, scan shift, four-state reset
+     - every scripted register on its site, 16 chains within 5% that shift, four-state reset simulation passes
+     - the same, with no spare flip-flop on a chain
+   * - spare cells
+     - none
+     - 87 complete groups, every placed standard cell within 20 um of one, every spare cell on its site
+   * - ID bits 7:0
+     - a constant of the netlist
+     - eight side-by-side tie pairs, reading 0x02
+
+Two settings of the layout change with release 1.4, each for a target that its first layout missed.
+The hold repair after the clock tree keeps every cell's threshold: where its hold buffers took setup slack back, it had sized all cells together and swapped 16,304 of them to SLVT, which left 33.5% SLVT cells against the 28% limit.
+The macro clock gates may take a feed from tree buffers up to 150 um away (60 um before): the store_low gate in the north-east corner found no feed in its window nearer than that once the spare flip-flops joined the tree, and its pin, 27 ps after the registers' mean, held the routed trim of the whole tree at a mean of 348 ps, which left the inputs 0.48 ps short against the neighbours' clock.
+
+Release 1.3 started at 63.6% utilization with 13,910.9 um2 of standard cells after routing (run record "Release 1.3").
+The spare groups add 147.1 um2 and the revision pairs 0.7 um2, which brings the start to about 64%.
+The layout of release 1.4 starts at 64.0% and ends with 14,316 um2 of standard cells.
+
+ECO 2 (release 1.5)
+~~~~~~~~~~~~~~~~~~~
+
+ECO 2 makes any write to MISMATCH clear it and raises the ID to 0x484F4303 (interface, Registers and Where requests meet), on the routed database of release 1.4, in metal only.
+In the RTL, the register block decodes the write (``mismatch_clear``, a write taken to word address 7, which lasts one ``cfg_clk`` cycle) and the blender's counter takes it in its reset term and in its clock gate's enable.
+The change is a patch set in eco/ that make applies to a copy of the sources, with the patched model, case generator, bench and the case ``mismatch_clear/no_return``.
+
+In the layout the script flow/eco2/plan.py finds the points of the change by name and by function and maps it onto free spare cells.
+The decode is built from existing nets of the register block that equal an AND of some of its literals, each checked over every assignment of its support, and ends in the clear's complement.
+A strong spare buffer drives the complement to one spare AND a counter bit, which takes the bit's D pin, so the clear enters on the counter's own data nets and not on the blender's reset branch.
+The counter's clock gate takes the clear on its test enable SE, which the gate ORs with ENA and which takes ``scan_en``, held at 0 in function, because every net of the enable's own cone within a hop of the gate runs above M4.
+Bit 0 of the revision field moves from its tie-low to its tie-high.
+Where the counter lies farther than 38 um from the decode, the clear crosses on the strong buffers of successive groups; at release 1.4's placement the counter lies beside the register block that reads it, and no chain is needed.
+The touched nets are routed on M2 to M4 alone, so that only M1 to M4 and V1 to V3 change, seven masks; the layer check (``make eco-layers``) compares every net's wires and vias layer by layer with the start.
+The dry runs and the prediction are in run record "ECO 2 prediction", and the ECO's sign-off configurations freeze M5 to M9, V4 to V8, the base layers, ports, pins, pin order, outline and clock tree of release 1.4.
+
