@@ -46,3 +46,7 @@ r13_release_1600,2026-12-24,ed0df8f,release sign-off,9.3,0,3.5,0,0,75926,13910.9
 r13_release_1475,2026-12-24,ed0df8f,release sign-off,62.3,0,3.5,0,0,75926,13910.9,"signoff run signoff/hoc.toml --release: SIGNOFF PASS, 29 passed, record 17 of 17; 30 min"
 r13_drc_draws,2026-12-24,ed0df8f,DRC draws,,,,,0,,,"signoff --only drc --seed 1 to 4 on the release layout: no violation; 209 of 384 windows with the closing run's draw"
 r13_ci,2026-12-24,e0211a3,CI,,,,,,,,"CI in a clean clone with HOME unset: 27 of 27 steps pass in 33.3 min, with both grades timed (timing 15 min, timing-1475 after it)"
+r14_first,2026-12-24,eecdd57,layout with spare groups,7.1,0,12.3,0,0,78242,14316,"first layout of the 87 groups at 625 ps, flow of release 1.3: sign-off setup +9.2 ps, hold +6.8 ps, 91.5 mW, but SLVT 33.47% (the hold repair after the tree sized all cells together with threshold swaps)"
+r14_no_vt_swap,2026-12-24,2422545,hold repair without threshold swaps,4.2,0,12.4,0,0,78265,,"SLVT 23.02%; sign-off setup +6.8 ps, hold +1.4 ps; inputs against the neighbours' clock -0.48 ps (tree mean 348.0 ps, bounded by the store_low pin)"
+r14_macro_reach,2026-12-24,94779f4,macro feeds within 150 um,6.8,0,12.3,0,0,78546,,"tree mean 355.3 ps, no routed repair needed, neighbour inputs +9.74 ps, SLVT 14.15%"
+r14_closing,2026-12-24,c76bab6,whole sign-off of both grades,9.9,0,4.4,0,0,78546,14085.5,"make signoff from a clean clone: SIGNOFF PASS hoc_1600 (28 passed, 88.99 mW, IR 0.97%) and hoc (28 passed, setup +62.8 ps, 82.19 mW), every own check and the views check; DEF 7000f7fc"
