@@ -144,3 +144,18 @@ Release 1.3 against release 1.4
 
 Hold at FF and the inputs against the neighbours, the two thin margins of release 1.3, both grew.
 The hold buffers rose to 2,468, 32 under their bound; the spare flops add 87 sinks to the tree and the macro feeds changed.
+
+Release runs
+------------
+
+On the release commit a820bd0, which adds the closing run's records, ``signoff run signoff/hoc.toml --release`` and ``signoff run signoff/hoc_1600.toml --release`` both ended SIGNOFF PASS with 29 passed and nothing open.
+The first 1.6 GHz release run was killed by the kernel for memory while two other sign-off runs and an equivalence proof shared the machine, and was run again alone.
+CI (``make ci``) passed 31 of 32 steps in a clean clone of commit 8ea1296; the step that failed is ECO 2's check against release 1.4's RTL (run record "ECO 2").
+
+What failed or was not checked
+------------------------------
+
+- The first layouts missed SLVT (33.47%) and the inputs against the neighbours' clock (-0.48 ps); both causes are above, with the three attempts that did not serve.
+- Hold buffers are 2,468 against the bound of 2,500, the nearest of the figures to its limit.
+- The sign-off's DRC ran its own draw of windows; no further seeds were drawn for this layout.
+- SRAM timing and power rest on typical-only views, as in every release; no simulation with SS or FF delays was run.
