@@ -105,7 +105,7 @@ What failed or was not checked
 ------------------------------
 
 - ``make eco-equiv-release`` has no verdict of NOT-EQUIVALENT (above), and is listed in signoff/pending.
-- The release runs of the two ECO configurations (``signoff run --release``) were not run in this session; only the closing run signed ECO 2 off.
+- The release runs of the two ECO configurations (``signoff run --release``) on commit 50a1937 were stopped unfinished at the end of the session. Every check that had ended passed: 25 in the 1.475 GHz run (ir, drc, gatesim, mutants, goals and record not ended) and 19 in the 1.6 GHz run, the frozen check among them. Only the closing run signs ECO 2 off.
 - The clear's slack is +11.3 ps at 625 ps, far under the plan's estimate of 90 ps, because the decode's existing products come late in the register block's cycle.
 - The clock gate takes the clear on its test enable SE, not on ENA: every net of the enable's own cone within a hop runs above M4, and a chain to a point of it by the east edge moved untouched nets on M5 and M6 in a dry run. In shift mode SE stays high from ``scan_en`` as before.
 - No chain of strong buffers is needed at this placement, so the R31 chain was built only in dry run 4, which was refused.
