@@ -376,7 +376,7 @@ It signs off at 1.6 GHz and at 1.475 GHz like release 1.3, and it replaces relea
      - 64.0%
    * - standard-cell area
      - 13,910.9 um2
-     - 14,316 um2
+     - 14,086 um2
    * - hand-off views
      - release 1.3's layout
      - one GDS, LEF, netlist and SPEF of the new layout, with Liberty models and SDC files for each grade

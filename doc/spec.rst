@@ -1321,7 +1321,7 @@ The macro clock gates may take a feed from tree buffers up to 150 um away (60 um
 
 Release 1.3 started at 63.6% utilization with 13,910.9 um2 of standard cells after routing (run record "Release 1.3").
 The spare groups add 147.1 um2 and the revision pairs 0.7 um2, which brings the start to about 64%.
-The layout of release 1.4 starts at 64.0% and ends with 14,316 um2 of standard cells.
+The layout of release 1.4 starts at 64.0% and ends with 14,086 um2 of standard cells (closing run, run record "Release 1.4").
 
 ECO 2 (release 1.5)
 ~~~~~~~~~~~~~~~~~~~
