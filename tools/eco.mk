@@ -128,14 +128,15 @@ ECO_SYNTH := build/eco2/synth
 eco-synth: eco-sources
 	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH) SYNTH_RTL="$(ECO_RTL)"
 
-# the ECO netlist against the patched RTL; ECO_EQUIV_RTL=release names release 1.4's RTL instead, against
-# which the proof must fail
+# the ECO netlist against the patched RTL; ECO_EQUIV_RTL=release names release 1.4's RTL instead, with its
+# synthesis' stages as hints, and ECO_EQUIV_TAG names the folder of a job with other settings
 ECO_EQUIV_RTL ?= patched
+ECO_EQUIV_TAG ?=
+ECO_EQUIV_HINTS ?= $(if $(filter release,$(ECO_EQUIV_RTL)),$(ECO_START)/synth/stages,$(ECO_SYNTH)/stages)
 eco-equiv: eco-sources $(ECO_FINAL)/hoc.v
-	@$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_FINAL)/hoc.v EQUIV_SCAN=1 \
-		EQUIV_HINTS=$(if $(filter release,$(ECO_EQUIV_RTL)),$(ECO_START)/synth/stages,$(ECO_SYNTH)/stages) \
+	@$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_FINAL)/hoc.v EQUIV_SCAN=1 EQUIV_HINTS=$(ECO_EQUIV_HINTS) \
 		EQUIV_RTL="$(if $(filter release,$(ECO_EQUIV_RTL)),$(SYNTH_RTL),$(ECO_RTL))" \
-		EQUIV_DIR=$(ECO_BUILD)/equiv/$(ECO_EQUIV_RTL)
+		EQUIV_DIR=$(ECO_BUILD)/equiv/$(ECO_EQUIV_RTL)$(ECO_EQUIV_TAG)
 
 # hand-off views of the ECO's layout, and their check against a sign-off run of it
 ECO_VIEWS := $(ECO_BUILD)/views
@@ -147,15 +148,28 @@ eco-views-check: eco-views
 	@$(MAKE) --no-print-directory views-check VIEWS_DB=$(ECO_RESULTS)/6_final.odb VIEWS_GDS=$(ECO_FINAL)/hoc.gds \
 		VIEWS_DIR=$(ECO_VIEWS) VIEWS_DEF=$(ECO_FINAL)/hoc.def VIEWS_SIGNOFF=$(ECO_VIEWS_SIGNOFF)
 
-# Release 1.4's RTL must not match the ECO netlist: only a verdict of NOT-EQUIVALENT passes, and a run
-# that gives no answer fails like any other.
+# Release 1.4's RTL must not match the ECO netlist. Mode replace finds no relation between the registers of
+# the two (runs, ECO 2), so this check starts both designs from the configuration reset and counts the
+# configuration clock alone, with the core clock, the core reset and the stream valids held: a difference
+# found so is a difference of the block. Under the same job the patched RTL must first be proved equal, so
+# that the job alone cannot make a difference. Only EQUIVALENT against the patched RTL and then
+# NOT-EQUIVALENT against release 1.4's pass; a run that gives no answer fails like any other.
+ECO_EQUIV_CFG = EQUIV_MODE=reset EQUIV_CLOCKS="'cfg_clk'" EQUIV_RESET="cfg_rst_n: 0" EQUIV_RESET_CYCLES=4 \
+	EQUIV_HOLD="clk: 0, rst_n: 0, isp_tvalid: 0, pass_tvalid: 0, virt_tvalid: 0" EQUIV_DIFFERENCES=1 \
+	EQUIV_THREADS=3 EQUIV_BUDGET_S=1800 ECO_EQUIV_TAG=-cfg
 .PHONY: eco-equiv-release
 eco-equiv-release:
 	@mkdir -p $(ECO_BUILD)
-	@$(MAKE) --no-print-directory eco-equiv ECO_EQUIV_RTL=release > $(ECO_BUILD)/equiv-release.log 2>&1; \
+	@$(MAKE) --no-print-directory eco-equiv ECO_EQUIV_RTL=patched $(ECO_EQUIV_CFG) \
+		> $(ECO_BUILD)/equiv-cfg-patched.log 2>&1; \
+		grep -E '^Verdict' $(ECO_BUILD)/equiv-cfg-patched.log; \
+		grep -q '^Verdict: EQUIVALENT (exit 0)' $(ECO_BUILD)/equiv-cfg-patched.log \
+		|| { echo "FAIL eco-equiv-release: the job does not prove the patched RTL equal (log $(ECO_BUILD)/equiv-cfg-patched.log)"; exit 1; }
+	@$(MAKE) --no-print-directory eco-equiv ECO_EQUIV_RTL=release $(ECO_EQUIV_CFG) \
+		> $(ECO_BUILD)/equiv-release.log 2>&1; \
 		grep -E '^Verdict' $(ECO_BUILD)/equiv-release.log; \
 		grep -q '^Verdict: NOT-EQUIVALENT (exit 1)' $(ECO_BUILD)/equiv-release.log \
-		&& echo "PASS eco-equiv-release: the ECO netlist differs from release 1.4's RTL" \
+		&& echo "PASS eco-equiv-release: the same job proves the patched RTL equal and finds the ECO netlist unlike release 1.4's RTL" \
 		|| { echo "FAIL eco-equiv-release: no verdict of NOT-EQUIVALENT (log $(ECO_BUILD)/equiv-release.log)"; exit 1; }
 
 # picture of the reconnected spares, over a window of the ECO layout (um)

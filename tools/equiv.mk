@@ -8,6 +8,17 @@ EQUIV_RTL = $(SYNTH_RTL)
 EQUIV_SCAN ?= 0
 EQUIV_BUDGET_S ?= 3600
 EQUIV_DIR := build/equiv/run
+# The claim: by default mode replace on both clocks. A job that starts from a reset names its mode, clocks,
+# reset and the inputs that it holds (EQUIV_HOLD, beside scan_en under EQUIV_SCAN=1); EQUIV_DIFFERENCES ends
+# the search at that many differences.
+EQUIV_MODE ?= replace
+EQUIV_CLOCKS ?= 'clk', 'cfg_clk'
+EQUIV_RESET ?=
+EQUIV_RESET_CYCLES ?= 4
+EQUIV_HOLD ?=
+EQUIV_DIFFERENCES ?=
+EQUIV_THREADS ?= $(THREADS)
+EQUIV_CONSTANTS = $(strip $(if $(filter 1,$(EQUIV_SCAN)),scan_en: 0$(if $(EQUIV_HOLD),$(EQUIV_COMMA) ))$(EQUIV_HOLD))
 
 EQUIV_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
@@ -36,14 +47,16 @@ equiv: $(EQUIV_NETLIST)
 	echo "verilog_design1_top: 'hoc'"; \
 	echo "verilog_design2_top: 'hoc'"; \
 	echo "liberty_files: [$(EQUIV_LIB_LIST)]"; \
-	echo "mode: replace"; \
+	echo "mode: $(EQUIV_MODE)"; \
+	$(if $(EQUIV_RESET),echo "reset: {$(EQUIV_RESET)}"; echo "reset_cycles: $(EQUIV_RESET_CYCLES)";) \
 	echo "golden_x: free"; \
 	echo "coarse_cells: true"; \
-	echo "clock: ['clk', 'cfg_clk']"; \
+	echo "clock: [$(EQUIV_CLOCKS)]"; \
 	echo "control_rule: off"; \
-	$(if $(filter 1,$(EQUIV_SCAN)),echo "constants: {scan_en: 0}";) \
+	$(if $(EQUIV_CONSTANTS),echo "constants: {$(EQUIV_CONSTANTS)}";) \
+	$(if $(EQUIV_DIFFERENCES),echo "max_reported_differences: $(EQUIV_DIFFERENCES)";) \
 	echo "hints: ['in/hints']"; \
-	echo "threads: $(THREADS)"; \
+	echo "threads: $(EQUIV_THREADS)"; \
 	echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
 	echo "report_json: report.json"; \
 	echo "log_file: eqcheck.log"; \
