@@ -234,7 +234,7 @@ project-checks:
 
 CI_STEPS := model cases lint function function-1600 synth place early layout cts slack insertion route \
 	route-drc final-slack timing timing-1475 final-layout neighbour gates hold hops scan equiv equiv-routed xprop \
-	views spares spares-routed eco-function eco-route eco-equiv
+	views spares spares-routed eco-function eco-synth eco-route eco-equiv eco-equiv-release
 CI_STATUS := build/ci/status
 ci_status = $(addprefix $(CI_STATUS)/,$(1))
 
@@ -259,16 +259,18 @@ $(call ci_status,early layout cts): $(call ci_status,place)
 $(call ci_status,slack route): $(call ci_status,cts)
 $(call ci_status,insertion route-drc final-slack timing timing-1475 final-layout neighbour gates hold hops scan \
 	equiv-routed spares-routed eco-route): $(call ci_status,route)
-$(call ci_status,eco-equiv): $(call ci_status,eco-route eco-function)
+$(call ci_status,eco-equiv eco-equiv-release): $(call ci_status,eco-route eco-function eco-synth)
 $(call ci_status,views): $(call ci_status,timing)
 
-# sources lane: model cases lint xprop function function-1600 eco-function
+# sources lane: model cases lint xprop function function-1600 eco-function eco-synth eco-equiv-release
 $(call ci_status,cases): | $(call ci_status,model)
 $(call ci_status,lint): | $(call ci_status,cases)
 $(call ci_status,xprop): | $(call ci_status,lint)
 $(call ci_status,function): | $(call ci_status,xprop)
 $(call ci_status,function-1600): | $(call ci_status,function)
 $(call ci_status,eco-function): | $(call ci_status,function-1600)
+$(call ci_status,eco-synth): | $(call ci_status,eco-function)
+$(call ci_status,eco-equiv-release): | $(call ci_status,eco-synth)
 
 # flow lane: synth place cts route timing timing-1475 eco-route
 $(call ci_status,timing-1475): | $(call ci_status,timing)
@@ -366,10 +368,15 @@ ci-eco-function:
 	@scripts/ci_step.sh eco-function $(MAKE) --no-print-directory eco-model eco-cases eco-sim eco-locked
 ci-eco-route:
 	@scripts/ci_step.sh eco-route $(MAKE) --no-print-directory eco-layout eco-layers eco-timing
-# The check against release 1.4's RTL gets no verdict (signoff/pending), so CI runs the proof against the
-# patched RTL alone; make signoff still runs both.
+# The patched RTL is synthesized in the sources lane, so that both proofs start once the ECO is routed:
+# against the patched RTL in the side lane of 1, and against release 1.4's, which must fail, in the sources
+# lane.
+ci-eco-synth:
+	@scripts/ci_step.sh eco-synth $(MAKE) --no-print-directory eco-synth
 ci-eco-equiv:
-	@scripts/ci_step.sh eco-equiv $(MAKE) --no-print-directory eco-synth eco-equiv
+	@scripts/ci_step.sh eco-equiv $(MAKE) --no-print-directory eco-equiv
+ci-eco-equiv-release:
+	@scripts/ci_step.sh eco-equiv-release $(MAKE) --no-print-directory eco-equiv-release
 
 # setup endpoints at SS below SLACK_MAX_PS (0 unless given) grouped by class, unit and register: on the
 # placed DEF by the placement estimate (ENDPOINT_STAGE=place), or on the routed netlist and parasitics (route)

@@ -9,18 +9,16 @@ ECO_BENCH = $(sort $(wildcard $(ECO_SRC)/tb/*.sv))
 ECO_SIM_ROOT := build/eco2/sim
 
 .PHONY: eco-sources eco-sim eco-model eco-cases eco-sim-columns eco-locked
+# Each call patches a folder of its own and copies only what changed, so that calls side by side agree.
 eco-sources:
-	@rm -rf $(ECO_SRC).new
-	@mkdir -p $(ECO_SRC).new
-	@cp -r $(ECO_COPIED) $(ECO_SRC).new/
-	@for patch in $(ECO_PATCHES); do \
-		patch -p1 -d $(ECO_SRC).new --batch --forward --fuzz=0 --no-backup-if-mismatch -r - -s < $$patch \
-			|| { echo "eco-sources: $$patch does not apply"; exit 1; }; \
-	done
-	@python3 scripts/eco_design.py $(ECO_SRC).new/design.json $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	@rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/
-	@rm -rf $(ECO_SRC).new
+	@mkdir -p $(dir $(ECO_SRC)) && new=$$(mktemp -d $(ECO_SRC).new.XXXXXX) || exit 1; \
+	cp -r $(ECO_COPIED) $$new/ || exit 1; \
+	for patch in $(ECO_PATCHES); do \
+		patch -p1 -d $$new --batch --forward --fuzz=0 --no-backup-if-mismatch -r - -s < $$patch \
+			|| { echo "eco-sources: $$patch does not apply"; rm -rf $$new; exit 1; }; \
+	done; \
+	python3 scripts/eco_design.py $$new/design.json $(ECO_SRC) || { rm -rf $$new; exit 1; }; \
+	mkdir -p $(ECO_SRC) && rsync -rc --delete $$new/ $(ECO_SRC)/; status=$$?; rm -rf $$new; exit $$status
 	@echo "eco-sources: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
 
 # Each run of a design description's bench, with its own plusargs, through the sim target: $(1) is the

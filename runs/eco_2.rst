@@ -81,7 +81,45 @@ Equivalence
 -----------
 
 ``make eco-equiv`` proves the ECO netlist equal to the patched RTL with ``scan_en`` held at 0 (EQUIVALENT).
-``make eco-equiv-release``, which must end in NOT-EQUIVALENT against release 1.4's RTL, did not: the proof in its default mode gave ``INCONCLUSIVE (exit 2): no relation between the registers was found``, in CI and in the closing run, so that check fails as a check that gets no answer. A second try with registers paired by name ended INCONCLUSIVE too ("unmatched registers"), and one in mode reset had not ended after 26 minutes and was stopped. The check stays in ``make signoff``, failing, and stands in signoff/pending; CI leaves it out. What differs from release 1.4 is seen instead by the locked bench on the patched RTL (``make eco-locked``, above) and by the patched RTL's sign-off, which the ECO netlist passes.
+``make eco-equiv-release`` must show the ECO netlist unlike release 1.4's RTL. In the closing run and in CI of commit 8ea1296 it ran the default job against release 1.4's RTL, which ended ``INCONCLUSIVE (exit 2): no relation between the registers was found``; registers paired by name ended INCONCLUSIVE too ("unmatched registers", 40,532 registers without a partner), and mode reset from both resets on both clocks had not ended after 48 minutes and was stopped.
+A later run of that last job, with the stream valids held and a budget of 3,000 s, ended INCONCLUSIVE at its budget ("no-ticks": the reset's ticks count only where one named clock drives every register).
+
+The check now runs one job twice on the ECO netlist of the closing run (build/eco2/layout/final/hoc.v): mode reset from ``cfg_rst_n`` at 0, ``cfg_clk`` the only clock, ``clk``, ``rst_n``, ``scan_en`` and the three stream valids held at 0, the search ending at the first difference.
+Two of ECO 2's differences lie in the register block on ``cfg_clk`` (the ID value and the response to a write of MISMATCH), and a difference found with inputs held is one of the block; the third, the clear of the counter in the blender on ``clk``, is out of this job's reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - golden
+     - netlist
+     - hints
+     - verdict
+     - time
+   * - patched RTL
+     - ECO 2
+     - patched synthesis
+     - EQUIVALENT (exit 0), certificate accepted
+     - about 1 min
+   * - release 1.4's RTL
+     - ECO 2
+     - release 1.4's synthesis
+     - NOT-EQUIVALENT (exit 1): ``axil_rdata[0]`` differs in frame 40
+     - about 3 min
+   * - patched RTL
+     - release 1.4 (no ECO)
+     - patched synthesis
+     - NOT-EQUIVALENT (exit 1): ``axil_rdata[0]`` differs in frame 40
+     - about 4 min
+   * - release 1.4's RTL
+     - release 1.4 (no ECO)
+     - release 1.4's synthesis
+     - EQUIVALENT (exit 0)
+     - about 4 min
+
+The first two rows are ``make eco-equiv-release`` (4.1 minutes, PASS). The last two ran the same job on release 1.4's routed netlist, an input on which the check must fail, and it fails at both steps: the patched RTL is then unlike the netlist, and release 1.4's RTL equal to it.
+``axil_rdata[0]`` is ID bit 0, 0 in release 1.4 and 1 after ECO 2.
+The same job with release 1.4's synthesis stages as hints for the patched RTL ended INCONCLUSIVE, so each golden takes its own synthesis' stages.
+The witness that the tool reports is incomplete (only the last frame's inputs), and no waveform of the difference was simulated.
 
 Sign-off
 --------
@@ -101,11 +139,26 @@ Gate-level simulation of the patched bench, equivalence and the RTL check agains
 The hand-off views of the ECO layout (build/eco2/layout/views, both grades' SDC) pass the views check against the 1.6 GHz run.
 runs/signoff.csv holds both configurations' rows from this run (``--record``).
 
+Release runs
+------------
+
+On the release commit 50a1937, in a clean clone with the closing run's build (ECO netlist and DEF e7365d73 as above), ``signoff run signoff/hoc_eco2_1600.toml --release -j 8`` and then ``signoff run signoff/hoc_eco2.toml --release -j 8`` ended with nothing open, in about 39 and 16 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       16 of 16 items passed
+   PASS  goals        12 of 12 items passed
+   PASS  record       17 of 17 items passed
+   figures: ... power_mw=88.99 period_ns=0.625 setup_slack_ns=0.009635 hold_slack_ns=0.004862
+   SIGNOFF PASS hoc-eco2-1600: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   figures: ... power_mw=82.19 period_ns=0.67797 setup_slack_ns=0.0626 hold_slack_ns=0.004862
+   SIGNOFF PASS hoc-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 What failed or was not checked
 ------------------------------
 
-- ``make eco-equiv-release`` has no verdict of NOT-EQUIVALENT (above), and is listed in signoff/pending.
-- The release runs of the two ECO configurations (``signoff run --release``) on commit 50a1937 were stopped unfinished at the end of the session. Every check that had ended passed: 25 in the 1.475 GHz run (ir, drc, gatesim, mutants, goals and record not ended) and 19 in the 1.6 GHz run, the frozen check among them. Only the closing run signs ECO 2 off.
+- ``make eco-equiv-release`` shows the difference from release 1.4's RTL only with the core clock, the core reset and the stream valids held (above): the proofs on both clocks end INCONCLUSIVE, and the difference of the MISMATCH clear in the blender, on ``clk``, is not reached by this job. It is seen by the patched bench and by the locked bench on the patched RTL.
+- The first release runs of the two ECO configurations on commit 50a1937 were stopped unfinished at the end of a session (25 and 19 checks ended, all passed); the runs of the next session ended SIGNOFF PASS (Release runs, above).
 - The clear's slack is +11.3 ps at 625 ps, far under the plan's estimate of 90 ps, because the decode's existing products come late in the register block's cycle.
 - The clock gate takes the clear on its test enable SE, not on ENA: every net of the enable's own cone within a hop runs above M4, and a chain to a point of it by the east edge moved untouched nets on M5 and M6 in a dry run. In shift mode SE stays high from ``scan_en`` as before.
 - No chain of strong buffers is needed at this placement, so the R31 chain was built only in dry run 4, which was refused.
