@@ -116,7 +116,7 @@ Two of ECO 2's differences lie in the register block on ``cfg_clk`` (the ID valu
      - EQUIVALENT (exit 0)
      - about 4 min
 
-The first two rows are ``make eco-equiv-release`` (4.1 minutes, PASS). The last two ran the same job on release 1.4's routed netlist, an input on which the check must fail, and it fails at both steps: the patched RTL is then unlike the netlist, and release 1.4's RTL equal to it.
+The first two rows are ``make eco-equiv-release`` (4.1 minutes, PASS), which CI of commit 0d1fbdd passed too. The last two ran the same job on release 1.4's routed netlist, an input on which the check must fail, and it fails at both steps: the patched RTL is then unlike the netlist, and release 1.4's RTL equal to it.
 ``axil_rdata[0]`` is ID bit 0, 0 in release 1.4 and 1 after ECO 2.
 The same job with release 1.4's synthesis stages as hints for the patched RTL ended INCONCLUSIVE, so each golden takes its own synthesis' stages.
 The witness that the tool reports is incomplete (only the last frame's inputs), and no waveform of the difference was simulated.

@@ -57,3 +57,4 @@ r14_release_1600,2026-12-24,a820bd0,release sign-off,9.9,0,4.4,0,0,78546,14085.5
 r15_release,2026-12-24,50a1937,release sign-off of ECO 2,,,,,,,,"signoff run --release of hoc-eco2 and hoc-eco2-1600 stopped unfinished at the end of the session: 25 and 19 checks ended, all passed (frozen among them)"
 r15_release_1600,2026-12-24,50a1937,release sign-off of ECO 2,9.6,0,4.9,0,0,78546,14085.5,"signoff run signoff/hoc_eco2_1600.toml --release -j 8 in a clean clone with the closing run's build: SIGNOFF PASS, 30 passed, nothing open"
 r15_release_1475,2026-12-24,50a1937,release sign-off of ECO 2,62.6,0,4.9,0,0,78546,14085.5,"signoff run signoff/hoc_eco2.toml --release -j 8 in the same clone: SIGNOFF PASS, 30 passed, nothing open"
+r15_ci,2026-12-24,0d1fbdd,CI,,,,,,,,"CI in a clean clone with HOME unset: 34 of 34 steps pass in 35.3 min, eco-equiv-release among them (EQUIVALENT to the patched RTL, NOT-EQUIVALENT to release 1.4's under the configuration-clock job)"
