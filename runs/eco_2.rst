@@ -139,6 +139,21 @@ Gate-level simulation of the patched bench, equivalence and the RTL check agains
 The hand-off views of the ECO layout (build/eco2/layout/views, both grades' SDC) pass the views check against the 1.6 GHz run.
 runs/signoff.csv holds both configurations' rows from this run (``--record``).
 
+Closing run of commit 0d1fbdd
+-----------------------------
+
+``make signoff SIGNOFF_ARGS="-j 8 --record"`` in a clean clone of commit 0d1fbdd, after the check against release 1.4's RTL got its verdict, built release 1.4 (DEF 7000f7fc, as before) and ECO 2 on it (DEF e7365d73, as before) and ended with exit 0 in 146 minutes: every own check of both, ``eco-equiv-release`` among them, both views checks, and all four configurations passed with the figures of the closing run of c76bab6, so that ``--record`` changed no row of runs/signoff.csv.
+
+.. code-block:: text
+
+   SIGNOFF PASS hoc_1600: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   VIEWS CHECK PASS
+   SIGNOFF PASS hoc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS eco-equiv-release: the same job proves the patched RTL equal and finds the ECO netlist unlike release 1.4's RTL
+   SIGNOFF PASS hoc-eco2-1600: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   VIEWS CHECK PASS
+   SIGNOFF PASS hoc-eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
 Release runs
 ------------
 

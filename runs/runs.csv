@@ -58,3 +58,4 @@ r15_release,2026-12-24,50a1937,release sign-off of ECO 2,,,,,,,,"signoff run --r
 r15_release_1600,2026-12-24,50a1937,release sign-off of ECO 2,9.6,0,4.9,0,0,78546,14085.5,"signoff run signoff/hoc_eco2_1600.toml --release -j 8 in a clean clone with the closing run's build: SIGNOFF PASS, 30 passed, nothing open"
 r15_release_1475,2026-12-24,50a1937,release sign-off of ECO 2,62.6,0,4.9,0,0,78546,14085.5,"signoff run signoff/hoc_eco2.toml --release -j 8 in the same clone: SIGNOFF PASS, 30 passed, nothing open"
 r15_ci,2026-12-24,0d1fbdd,CI,,,,,,,,"CI in a clean clone with HOME unset: 34 of 34 steps pass in 35.3 min, eco-equiv-release among them (EQUIVALENT to the patched RTL, NOT-EQUIVALENT to release 1.4's under the configuration-clock job)"
+r15_closing,2026-12-25,0d1fbdd,whole sign-off of release 1.4 and ECO 2,9.6,0,4.9,0,0,78546,14085.5,"make signoff SIGNOFF_ARGS=""-j 8 --record"" from a clean clone: exit 0 in 146 min; DEFs 7000f7fc and e7365d73 as before; SIGNOFF PASS hoc_1600 and hoc (28 passed), hoc-eco2-1600 and hoc-eco2 (29 passed), eco-equiv-release and both views checks pass; no row of runs/signoff.csv changed"
