@@ -173,7 +173,7 @@ What failed or was not checked
 ------------------------------
 
 - ``make eco-equiv-release`` shows the difference from release 1.4's RTL only with the core clock, the core reset and the stream valids held (above): the proofs on both clocks end INCONCLUSIVE, and the difference of the MISMATCH clear in the blender, on ``clk``, is not reached by this job. It is seen by the patched bench and by the locked bench on the patched RTL.
-- The first release runs of the two ECO configurations on commit 50a1937 were stopped unfinished at the end of a session (25 and 19 checks ended, all passed); the runs of the next session ended SIGNOFF PASS (Release runs, above).
+- The first release runs of the two ECO configurations on commit 50a1937 were stopped unfinished (25 and 19 checks ended, all passed); a second pair of runs ended SIGNOFF PASS (Release runs, above).
 - The clear's slack is +11.3 ps at 625 ps, far under the plan's estimate of 90 ps, because the decode's existing products come late in the register block's cycle.
 - The clock gate takes the clear on its test enable SE, not on ENA: every net of the enable's own cone within a hop runs above M4, and a chain to a point of it by the east edge moved untouched nets on M5 and M6 in a dry run. In shift mode SE stays high from ``scan_en`` as before.
 - No chain of strong buffers is needed at this placement, so the R31 chain was built only in dry run 4, which was refused.

@@ -54,7 +54,7 @@ r14_ci,2026-12-24,8ea1296,CI,,,,,,,,"CI in a clean clone with HOME unset: 31 of 
 r14_release_1475,2026-12-24,a820bd0,release sign-off,62.8,0,4.4,0,0,78546,14085.5,"signoff run signoff/hoc.toml --release: SIGNOFF PASS, 29 passed"
 r15_eco2,2026-12-24,c76bab6,ECO 2 stage and sign-off of both grades,9.6,0,4.9,0,0,78546,14085.5,"make signoff, ECO part: 30 spare cells reconnected, 0 cells added/removed/moved/resized, 63 nets routed again, M1 to M4 and V1 to V3 only; SIGNOFF PASS hoc-eco2-1600 (29 passed, 88.99 mW) and hoc-eco2 (29 passed, setup +62.6 ps, 82.19 mW); ECO DEF e7365d73 as dry run 12"
 r14_release_1600,2026-12-24,a820bd0,release sign-off,9.9,0,4.4,0,0,78546,14085.5,"signoff run signoff/hoc_1600.toml --release: SIGNOFF PASS, 29 passed (a first attempt beside two other sign-off runs was killed for memory)"
-r15_release,2026-12-24,50a1937,release sign-off of ECO 2,,,,,,,,"signoff run --release of hoc-eco2 and hoc-eco2-1600 stopped unfinished at the end of the session: 25 and 19 checks ended, all passed (frozen among them)"
+r15_release,2026-12-24,50a1937,release sign-off of ECO 2,,,,,,,,"signoff run --release of hoc-eco2 and hoc-eco2-1600 stopped unfinished: 25 and 19 checks ended, all passed (frozen among them)"
 r15_release_1600,2026-12-24,50a1937,release sign-off of ECO 2,9.6,0,4.9,0,0,78546,14085.5,"signoff run signoff/hoc_eco2_1600.toml --release -j 8 in a clean clone with the closing run's build: SIGNOFF PASS, 30 passed, nothing open"
 r15_release_1475,2026-12-24,50a1937,release sign-off of ECO 2,62.6,0,4.9,0,0,78546,14085.5,"signoff run signoff/hoc_eco2.toml --release -j 8 in the same clone: SIGNOFF PASS, 30 passed, nothing open"
 r15_ci,2026-12-24,0d1fbdd,CI,,,,,,,,"CI in a clean clone with HOME unset: 34 of 34 steps pass in 35.3 min, eco-equiv-release among them (EQUIVALENT to the patched RTL, NOT-EQUIVALENT to release 1.4's under the configuration-clock job)"
