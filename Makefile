@@ -211,10 +211,18 @@ eco-signoff:
 	exit $$status
 
 eco-checks:
-	@status=0; for target in eco-model eco-cases eco-sim eco-sim-columns eco-locked eco-timing eco-layers eco-equiv \
-		eco-equiv-release; do \
+	@status=0; for target in eco-model eco-cases eco-sim eco-sim-columns eco-locked eco-timing eco-layers eco-scan \
+		eco-equiv eco-equiv-release; do \
 		echo "== $$target"; $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; status=1; }; \
 	done; exit $$status
+
+# Scan shift through every chain of the ECO netlist. The ECO keeps release 1.4's chains, so their report of
+# the layout it starts from serves.
+.PHONY: eco-scan
+eco-scan:
+	@test -f $(ECO_FINAL)/hoc.v || { echo "eco-scan: no $(ECO_FINAL)/hoc.v, make eco-layout first"; exit 1; }
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(ECO_FINAL)/hoc.v \
+		SCAN_CHAINS=$(ECO_START)/flow/reports/scan_chains_tree.txt SCAN_DIR=$(ECO_BUILD)/scan
 
 project-checks:
 	checks/route_drc.sh $(HOC_BUILD)/flow/reports 5_route_drc.rpt
@@ -363,11 +371,12 @@ ci-spares:
 ci-spares-routed:
 	@scripts/ci_step.sh spares-routed $(MAKE) --no-print-directory spare-check SPARE_STAGE=layout
 # ECO 2: the patched copy's model, cases and benches; the ECO stage on the layout just built, whose DEF must
-# be the closing run's, with its layers and timing at both grades; and its equivalence both ways
+# be the closing run's, with its layers, its timing at both grades and the scan shift of its netlist; and its
+# equivalence both ways
 ci-eco-function:
 	@scripts/ci_step.sh eco-function $(MAKE) --no-print-directory eco-model eco-cases eco-sim eco-locked
 ci-eco-route:
-	@scripts/ci_step.sh eco-route $(MAKE) --no-print-directory eco-layout eco-layers eco-timing
+	@scripts/ci_step.sh eco-route $(MAKE) --no-print-directory eco-layout eco-layers eco-timing eco-scan
 # The patched RTL is synthesized in the sources lane, so that both proofs start once the ECO is routed:
 # against the patched RTL in the side lane of 1, and against release 1.4's, which must fail, in the sources
 # lane.

@@ -121,6 +121,26 @@ The first two rows are ``make eco-equiv-release`` (4.1 minutes, PASS), which CI 
 The same job with release 1.4's synthesis stages as hints for the patched RTL ended INCONCLUSIVE, so each golden takes its own synthesis' stages.
 The witness that the tool reports is incomplete (only the last frame's inputs), and no waveform of the difference was simulated.
 
+Scan shift
+----------
+
+The one change of ECO 2 that acts in shift mode is the test enable SE of the clock gate in front of the 16 MISMATCH counter flip-flops (``blender.count_gate``), which the ECO takes from the spare OR2 ``spare_02_06.or2`` of ``scan_en`` (net4184) and the clear.
+``make eco-scan`` shifts every chain of the ECO netlist (build/eco2/layout/final/hoc.v, DEF e7365d73) with release 1.4's chain report, since the ECO keeps release 1.4's chains, and passed in 6 seconds:
+
+.. code-block:: text
+
+   scan: build/eco2/layout/final/hoc.v, 78560 instances, 21983 scan flops, 16 chains, 1502 shift cycles
+   SCAN PASS: 16 of 16 chains shift
+
+With the OR2's input A moved from ``scan_en`` to its group's tie-low in a copy of that netlist, an input on which the check must fail, the gate stays closed in shift and chain 0, which holds the counter, failed:
+
+.. code-block:: text
+
+       0   1374          0        1  true      none (128 of 128 bits differ from cycle 1374)  FAIL
+   SCAN FAIL: 15 of 16 chains shift
+
+``eco-scan`` is one of the ECO's checks (``make eco-checks``, and so ``make signoff``) and part of CI's ECO route step.
+
 Sign-off
 --------
 
@@ -175,5 +195,5 @@ What failed or was not checked
 - ``make eco-equiv-release`` shows the difference from release 1.4's RTL only with the core clock, the core reset and the stream valids held (above): the proofs on both clocks end INCONCLUSIVE, and the difference of the MISMATCH clear in the blender, on ``clk``, is not reached by this job. It is seen by the patched bench and by the locked bench on the patched RTL.
 - The first release runs of the two ECO configurations on commit 50a1937 were stopped unfinished (25 and 19 checks ended, all passed); a second pair of runs ended SIGNOFF PASS (Release runs, above).
 - The clear's slack is +11.3 ps at 625 ps, far under the plan's estimate of 90 ps, because the decode's existing products come late in the register block's cycle.
-- The clock gate takes the clear on its test enable SE, not on ENA: every net of the enable's own cone within a hop runs above M4, and a chain to a point of it by the east edge moved untouched nets on M5 and M6 in a dry run. In shift mode SE stays high from ``scan_en`` as before.
+- The clock gate takes the clear on its test enable SE, not on ENA: every net of the enable's own cone within a hop runs above M4, and a chain to a point of it by the east edge moved untouched nets on M5 and M6 in a dry run. In shift mode SE is high from ``scan_en`` through the OR2 (Scan shift).
 - No chain of strong buffers is needed at this placement, so the R31 chain was built only in dry run 4, which was refused.
