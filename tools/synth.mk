@@ -5,7 +5,7 @@ COLUMNS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 SYNTH_DIR := $(HOC_BUILD)/synth
-SYNTH_RTL := rtl/hoc_pkg.sv $(filter-out rtl/hoc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SYNTH_RTL := $(RTL)
 
 .PHONY: synth
 synth: $(SYNTH_DIR)/hoc.v
