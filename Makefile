@@ -15,9 +15,12 @@ CHECK_LOGS := $(HOC_BUILD)/checks
 TEST ?=
 TESTS := workload edges core_reset cfg_reset both_resets backpressure window tags disable seam mixed no_return
 
-RTL := rtl/hoc_pkg.sv $(filter-out rtl/hoc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-MODELS := $(wildcard sim/*.v) $(wildcard sim/kit/*.v)
-BENCH := $(sort $(wildcard tb/*.sv))
+# The delivered release, 1.6, is built from a copy of the sources in which make sources applies the patch sets
+# of ECO 2 (eco/) and of release 1.6 (ports/). The sources of main stay release 1.4's, whose bench is locked.
+SOURCES := build/src
+RTL := $(addprefix $(SOURCES)/,rtl/hoc_pkg.sv $(filter-out rtl/hoc_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+MODELS := $(addprefix $(SOURCES)/,$(wildcard sim/*.v) $(wildcard sim/kit/*.v))
+BENCH := $(addprefix $(SOURCES)/,$(sort $(wildcard tb/*.sv) tb/hoc_tb_latency_monitor.sv tb/hoc_tb_reset_monitor.sv))
 SIM_ROOT ?= build/sim
 SIM_PLUSARGS ?=
 SIM_DIR := $(SIM_ROOT)/columns$(COLUMNS)
@@ -51,7 +54,8 @@ sim: $(SIM_DIR)/hoc_tb
 sim-columns:
 	@status=0; for columns in 3 9; do \
 		echo "COLUMNS=$$columns"; \
-		$(MAKE) --no-print-directory sim COLUMNS=$$columns TEST=mixed || status=1; \
+		$(MAKE) --no-print-directory sim COLUMNS=$$columns TEST=mixed SIM_PLUSARGS=+cases=$(SOURCES)/tests/cases/ \
+			|| status=1; \
 	done; exit $$status
 
 # enabled edges of every macro clock pin in the workload run, from a probe bound into the macro wrappers
@@ -187,6 +191,7 @@ scan-hops: $(SCAN_HOPS_DEF)
 SIGNOFF_OUT ?= build/signoff/whole
 SIGNOFF_ARGS ?= -j 8
 signoff:
+	$(MAKE) --no-print-directory sources
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory final views
 	@status=0; \
@@ -194,10 +199,9 @@ signoff:
 	signoff run signoff/hoc_1600.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)-1600 || status=1; \
 	$(MAKE) --no-print-directory views-check VIEWS_SIGNOFF=$(SIGNOFF_OUT)-1600 || status=1; \
 	signoff run signoff/hoc.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)-1475 || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
-# ECO 2 on the layout just built: the patched copy and its synthesis, the ECO stage and its views, the
+# ECO 2 on the layout of release 1.4, which runs at commit 65773f0 (README, Rebuilding a release): the patched copy and its synthesis, the ECO stage and its views, the
 # ECO's own checks, and the sign-off of both grades
 .PHONY: eco-signoff eco-checks
 eco-signoff:
@@ -225,6 +229,9 @@ eco-scan:
 		SCAN_CHAINS=$(ECO_START)/flow/reports/scan_chains_tree.txt SCAN_DIR=$(ECO_BUILD)/scan
 
 project-checks:
+	$(MAKE) --no-print-directory model-check
+	$(MAKE) --no-print-directory cases-check
+	$(MAKE) --no-print-directory locked
 	checks/route_drc.sh $(HOC_BUILD)/flow/reports 5_route_drc.rpt
 	checks/stage_slack.sh $(HOC_BUILD)/flow/reports/6_finish.rpt
 	$(MAKE) --no-print-directory final-layout-check
@@ -240,9 +247,9 @@ project-checks:
 	$(MAKE) --no-print-directory spare-check SPARE_STAGE=synth
 	$(MAKE) --no-print-directory spare-check SPARE_STAGE=layout
 
-CI_STEPS := model cases lint function function-1600 synth place early layout cts slack insertion route \
+CI_STEPS := model cases lint function function-1600 locked synth place early layout cts slack insertion route \
 	route-drc final-slack timing timing-1475 final-layout neighbour gates hold hops scan equiv equiv-routed xprop \
-	views spares spares-routed eco-function eco-synth eco-route eco-equiv eco-equiv-release
+	views spares spares-routed
 CI_STATUS := build/ci/status
 ci_status = $(addprefix $(CI_STATUS)/,$(1))
 
@@ -251,6 +258,7 @@ ci_status = $(addprefix $(CI_STATUS)/,$(1))
 # timing signs off the layout's grade, 1.6 GHz, and timing-1475 the other after it in the same lane.
 ci:
 	@rm -rf $(CI_STATUS)
+	@$(MAKE) --no-print-directory sources
 	-@$(MAKE) --no-print-directory --jobs=4 --output-sync=target ci-results
 	@scripts/ci_summary.sh $(CI_STEPS)
 
@@ -266,23 +274,19 @@ $(call ci_status,place equiv spares): $(call ci_status,synth)
 $(call ci_status,early layout cts): $(call ci_status,place)
 $(call ci_status,slack route): $(call ci_status,cts)
 $(call ci_status,insertion route-drc final-slack timing timing-1475 final-layout neighbour gates hold hops scan \
-	equiv-routed spares-routed eco-route): $(call ci_status,route)
-$(call ci_status,eco-equiv eco-equiv-release): $(call ci_status,eco-route eco-function eco-synth)
+	equiv-routed spares-routed): $(call ci_status,route)
 $(call ci_status,views): $(call ci_status,timing)
 
-# sources lane: model cases lint xprop function function-1600 eco-function eco-synth eco-equiv-release
+# sources lane: model cases lint xprop function function-1600 locked
 $(call ci_status,cases): | $(call ci_status,model)
 $(call ci_status,lint): | $(call ci_status,cases)
 $(call ci_status,xprop): | $(call ci_status,lint)
 $(call ci_status,function): | $(call ci_status,xprop)
 $(call ci_status,function-1600): | $(call ci_status,function)
-$(call ci_status,eco-function): | $(call ci_status,function-1600)
-$(call ci_status,eco-synth): | $(call ci_status,eco-function)
-$(call ci_status,eco-equiv-release): | $(call ci_status,eco-synth)
+$(call ci_status,locked): | $(call ci_status,function-1600)
 
-# flow lane: synth place cts route timing timing-1475 eco-route
+# flow lane: synth place cts route timing timing-1475
 $(call ci_status,timing-1475): | $(call ci_status,timing)
-$(call ci_status,eco-route): | $(call ci_status,timing-1475)
 
 # side lane of 2: equiv spares early scan equiv-routed views
 $(call ci_status,spares): | $(call ci_status,equiv)
@@ -292,7 +296,7 @@ $(call ci_status,equiv-routed): | $(call ci_status,scan)
 $(call ci_status,views): | $(call ci_status,equiv-routed)
 
 # side lane of 1: layout slack insertion route-drc final-slack final-layout neighbour gates hold hops
-# spares-routed eco-equiv
+# spares-routed
 $(call ci_status,slack): | $(call ci_status,layout)
 $(call ci_status,insertion): | $(call ci_status,slack)
 $(call ci_status,route-drc): | $(call ci_status,insertion)
@@ -303,12 +307,13 @@ $(call ci_status,gates): | $(call ci_status,neighbour)
 $(call ci_status,hold): | $(call ci_status,gates)
 $(call ci_status,hops): | $(call ci_status,hold)
 $(call ci_status,spares-routed): | $(call ci_status,hops)
-$(call ci_status,eco-equiv): | $(call ci_status,spares-routed)
 
 ci-model:
-	@scripts/ci_step.sh model python3 model/test_model.py
+	@scripts/ci_step.sh model $(MAKE) --no-print-directory model-check
 ci-cases:
-	@scripts/ci_step.sh cases sh -c 'rm -rf build/ci/cases && python3 model/gen_cases.py --out build/ci/cases && diff -r -x README.rst tests/cases build/ci/cases'
+	@scripts/ci_step.sh cases $(MAKE) --no-print-directory cases-check
+ci-locked:
+	@scripts/ci_step.sh locked $(MAKE) --no-print-directory locked
 ci-lint:
 	@scripts/ci_step.sh lint $(MAKE) --no-print-directory lint
 ci-function:
@@ -370,23 +375,6 @@ ci-spares:
 	@scripts/ci_step.sh spares $(MAKE) --no-print-directory spare-check SPARE_STAGE=synth
 ci-spares-routed:
 	@scripts/ci_step.sh spares-routed $(MAKE) --no-print-directory spare-check SPARE_STAGE=layout
-# ECO 2: the patched copy's model, cases and benches; the ECO stage on the layout just built, whose DEF must
-# be the closing run's, with its layers, its timing at both grades and the scan shift of its netlist; and its
-# equivalence both ways
-ci-eco-function:
-	@scripts/ci_step.sh eco-function $(MAKE) --no-print-directory eco-model eco-cases eco-sim eco-locked
-ci-eco-route:
-	@scripts/ci_step.sh eco-route $(MAKE) --no-print-directory eco-layout eco-layers eco-timing eco-scan
-# The patched RTL is synthesized in the sources lane, so that both proofs start once the ECO is routed:
-# against the patched RTL in the side lane of 1, and against release 1.4's, which must fail, in the sources
-# lane.
-ci-eco-synth:
-	@scripts/ci_step.sh eco-synth $(MAKE) --no-print-directory eco-synth
-ci-eco-equiv:
-	@scripts/ci_step.sh eco-equiv $(MAKE) --no-print-directory eco-equiv
-ci-eco-equiv-release:
-	@scripts/ci_step.sh eco-equiv-release $(MAKE) --no-print-directory eco-equiv-release
-
 # setup endpoints at SS below SLACK_MAX_PS (0 unless given) grouped by class, unit and register: on the
 # placed DEF by the placement estimate (ENDPOINT_STAGE=place), or on the routed netlist and parasitics (route)
 ENDPOINT_STAGE ?= route
@@ -409,5 +397,6 @@ endpoint-groups: $(ENDPOINT_INPUTS_$(ENDPOINT_STAGE))
 	@head -60 $(CHECK_LOGS)/endpoint_groups_$(ENDPOINT_STAGE).txt
 
 include checks/spares.mk
+include ports/sources.mk
 include eco/sources.mk
 -include tools/*.mk

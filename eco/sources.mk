@@ -9,17 +9,8 @@ ECO_BENCH = $(sort $(wildcard $(ECO_SRC)/tb/*.sv))
 ECO_SIM_ROOT := build/eco2/sim
 
 .PHONY: eco-sources eco-sim eco-model eco-cases eco-sim-columns eco-locked
-# Each call patches a folder of its own and copies only what changed, so that calls side by side agree.
 eco-sources:
-	@mkdir -p $(dir $(ECO_SRC)) && new=$$(mktemp -d $(ECO_SRC).new.XXXXXX) || exit 1; \
-	cp -r $(ECO_COPIED) $$new/ || exit 1; \
-	for patch in $(ECO_PATCHES); do \
-		patch -p1 -d $$new --batch --forward --fuzz=0 --no-backup-if-mismatch -r - -s < $$patch \
-			|| { echo "eco-sources: $$patch does not apply"; rm -rf $$new; exit 1; }; \
-	done; \
-	python3 scripts/eco_design.py $$new/design.json $(ECO_SRC) || { rm -rf $$new; exit 1; }; \
-	mkdir -p $(ECO_SRC) && rsync -rc --delete $$new/ $(ECO_SRC)/; status=$$?; rm -rf $$new; exit $$status
-	@echo "eco-sources: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
+	@scripts/patch_sources.sh $(ECO_SRC) $(ECO_PATCHES)
 
 # Each run of a design description's bench, with its own plusargs, through the sim target: $(1) is the
 # design.json, $(2) the simulation folder, $(3) the make variables of the sources, and $(4) is - where
@@ -51,17 +42,23 @@ ECO_LOCKED_CASES := edges8 full16 mixed no_return seam
 eco-model: eco-sources
 	python3 $(ECO_SRC)/model/test_model.py
 
-eco-cases: eco-sources
-	@rm -rf $(ECO_CASES)
-	@python3 $(ECO_SRC)/model/gen_cases.py --out $(ECO_CASES) > $(ECO_CASES).log 2>&1 \
-		|| { tail -5 $(ECO_CASES).log; echo "eco-cases: the generator stopped"; exit 1; }
+# The generator of a patched copy, $(1), into $(2): it must remake every locked case byte for byte and every
+# case of the copy as the patches hold it. $(3) names the target in its messages.
+define patched_cases
+	@rm -rf $(2)
+	@python3 $(1)/model/gen_cases.py --out $(2) > $(2).log 2>&1 \
+		|| { tail -5 $(2).log; echo "$(3): the generator stopped"; exit 1; }
 	@status=0; for case in $(ECO_LOCKED_CASES); do \
-		diff -rq tests/cases/$$case $(ECO_CASES)/$$case || { echo "eco-cases: $$case differs from the locked case"; status=1; }; \
+		diff -rq tests/cases/$$case $(2)/$$case || { echo "$(3): $$case differs from the locked case"; status=1; }; \
 	done; \
-	diff -rq -x README.rst $(ECO_SRC)/tests/cases $(ECO_CASES) || { echo "eco-cases: the patched cases differ from the generator's"; status=1; }; \
-	[ $$status = 0 ] && echo "eco-cases: $(ECO_LOCKED_CASES) identical to the locked cases, and" \
-		"$$(cd $(ECO_CASES) && find . -name info.txt | sed 's|^\./||; s|/info.txt$$||' | sort | tr '\n' ' ')to the patched copy's"; \
+	diff -rq -x README.rst $(1)/tests/cases $(2) || { echo "$(3): the patched cases differ from the generator's"; status=1; }; \
+	[ $$status = 0 ] && echo "$(3): $(ECO_LOCKED_CASES) identical to the locked cases, and" \
+		"$$(cd $(2) && find . -name info.txt | sed 's|^\./||; s|/info.txt$$||' | sort | tr '\n' ' ')to the patched copy's"; \
 	exit $$status
+endef
+
+eco-cases: eco-sources
+	$(call patched_cases,$(ECO_SRC),$(ECO_CASES),eco-cases)
 
 # test mixed at both ends of the COLUMNS range on the patched sources
 eco-sim-columns: eco-sources
@@ -71,30 +68,36 @@ eco-sim-columns: eco-sources
 			SIM_PLUSARGS=+cases=$(ECO_SRC)/tests/cases/ || status=1; \
 	done; exit $$status
 
-# The locked bench and cases, with the runs of release 1.4's design description, on the patched RTL. The
-# bench writes MISMATCH only while it reads 0, so it must fail at its ID reads and nowhere else: the target
-# passes when some run fails, every error is an ID read and every run without one passes.
+# The bench writes MISMATCH only while it reads 0, so on the patched RTL it fails at its ID reads alone.
 ECO_LOCKED_ROOT := build/eco2/sim-locked
 ECO_ID_READ := ERROR (register 0x0000 reads 0x484f4303, expected 0x484f4302|ID reads 0x484f4303)
 
-eco-locked: eco-sources
-	@mkdir -p $(ECO_LOCKED_ROOT)/columns$(COLUMNS)
-	@find $(ECO_LOCKED_ROOT)/columns$(COLUMNS) -maxdepth 1 -name '*.log' ! -name build.log -delete
-	$(call eco_bench_runs,design.json,$(ECO_LOCKED_ROOT),RTL="$(ECO_RTL)" MODELS="$(ECO_MODELS)",-)
-	@status=0; failed=0; for log in $(ECO_LOCKED_ROOT)/columns$(COLUMNS)/*.log; do \
+# The locked bench and cases, with the runs of release 1.4's design description, on the RTL and models given
+# as make variables in $(1), in the simulation folder $(2). It must fail at its ID reads, which match $(3), and
+# nowhere else: the target passes when some run fails, every error is an ID read and every run without one
+# passes. $(4) names the target in its messages.
+define locked_bench
+	@mkdir -p $(2)/columns$(COLUMNS)
+	@find $(2)/columns$(COLUMNS) -maxdepth 1 -name '*.log' ! -name build.log -delete
+	$(call eco_bench_runs,design.json,$(2),$(1) BENCH="$(sort $(wildcard tb/*.sv))",-)
+	@status=0; failed=0; for log in $(2)/columns$(COLUMNS)/*.log; do \
 		[ "$$(basename $$log)" = build.log ] && continue; \
 		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 		errors=$$(grep -c 'ERROR' $$log); \
-		reads=$$(grep -cE '$(ECO_ID_READ)' $$log); \
+		reads=$$(grep -cE '$(3)' $$log); \
 		echo "$$(basename $$log .log): $${verdict:-no verdict}, $$errors errors, $$reads of them ID reads"; \
-		[ "$$errors" = "$$reads" ] || { grep 'ERROR' $$log | grep -vE '$(ECO_ID_READ)' | head -5; status=1; }; \
+		[ "$$errors" = "$$reads" ] || { grep 'ERROR' $$log | grep -vE '$(3)' | head -5; status=1; }; \
 		[ -n "$$verdict" ] || status=1; \
 		[ "$$verdict" = "BENCH PASS" ] && [ "$$errors" != 0 ] && status=1; \
 		[ "$$verdict" = "BENCH FAIL" ] && [ "$$errors" = 0 ] && status=1; \
 		[ "$$verdict" = "BENCH FAIL" ] && failed=$$((failed + 1)); \
 		grep -h 'too many errors' $$log | sed "s|^|  $$(basename $$log .log) |"; \
 	done; \
-	echo "failing lines:"; cat $(ECO_LOCKED_ROOT)/columns$(COLUMNS)/*.log | grep 'ERROR' | sed 's/^.*ERROR //' | sort | uniq -c; \
-	[ $$failed -gt 0 ] || { echo "eco-locked: no run failed"; status=1; }; \
-	[ $$status = 0 ] && echo "eco-locked: the locked bench fails $$failed runs on the patched RTL, at ID reads alone"; \
+	echo "failing lines:"; cat $(2)/columns$(COLUMNS)/*.log | grep 'ERROR' | sed 's/^.*ERROR //' | sort | uniq -c; \
+	[ $$failed -gt 0 ] || { echo "$(4): no run failed"; status=1; }; \
+	[ $$status = 0 ] && echo "$(4): the locked bench fails $$failed runs on the patched RTL, at ID reads alone"; \
 	exit $$status
+endef
+
+eco-locked: eco-sources
+	$(call locked_bench,RTL="$(ECO_RTL)" MODELS="$(ECO_MODELS)",$(ECO_LOCKED_ROOT),$(ECO_ID_READ),eco-locked)

@@ -1,5 +1,5 @@
 include = ["signoff/hoc_1600.limits.toml", "signoff/hoc_block.toml"]
-design = "design.json"
+design = "build/src/design.json"
 
 # the layout's build folder, which a trial gives with -D build=FOLDER
 [vars]

@@ -1,10 +1,11 @@
+# the block settings of the delivered release, with the models and bench of its patched copy
 [[macro]]
 name = "fakeram_256x64"
-model = ["sim/fakeram_256x64.v"]
+model = ["build/src/sim/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["sim/fakeregfile_64x64.v"]
+model = ["build/src/sim/fakeregfile_64x64.v"]
 
 [[crossing]]
 scheme = "reset"
@@ -74,12 +75,14 @@ load_ff = 10
 # both ends of the COLUMNS range, where passes start and end inside a word and the requantizer merges
 [[extra_bench]]
 top = "hoc_tb"
-files = ["tb/hoc_tb.sv", "tb/hoc_tb_axil_monitor.sv", "tb/hoc_tb_stream_monitor.sv"]
-plusargs = ["+test=mixed"]
+files = ["build/src/tb/hoc_tb.sv", "build/src/tb/hoc_tb_axil_monitor.sv", "build/src/tb/hoc_tb_stream_monitor.sv",
+  "build/src/tb/hoc_tb_latency_monitor.sv", "build/src/tb/hoc_tb_reset_monitor.sv"]
+plusargs = ["+test=mixed +cases=build/src/tests/cases/"]
 defines = ["HOC_COLUMNS=3"]
 
 [[extra_bench]]
 top = "hoc_tb"
-files = ["tb/hoc_tb.sv", "tb/hoc_tb_axil_monitor.sv", "tb/hoc_tb_stream_monitor.sv"]
-plusargs = ["+test=mixed"]
+files = ["build/src/tb/hoc_tb.sv", "build/src/tb/hoc_tb_axil_monitor.sv", "build/src/tb/hoc_tb_stream_monitor.sv",
+  "build/src/tb/hoc_tb_latency_monitor.sv", "build/src/tb/hoc_tb_reset_monitor.sv"]
+plusargs = ["+test=mixed +cases=build/src/tests/cases/"]
 defines = ["HOC_COLUMNS=9"]
