@@ -8,6 +8,7 @@ Findings R22 to R24 come from the review of the plan of ECO 1 (release 1.2, dept
 Findings R25 to R29 come from the review of the plan of release 1.3 (a speed grade at 1.6 GHz, drop-in for release 1.2), which had the draft limits of the grade and the documents and run records of release 1.2 as well.
 That review recomputed the throughput goal, the scaled macro power, the goals on power and area, the inside share of ``axil_`` and the loss of 53 ps by class of path, and found them right.
 Findings R30 to R33 come from the review of the plan of release 1.4 (spare cells and a revision field in metal, on a new layout at 625 ps) and of the change in metal only that its base must allow (ECO 2).
+Findings R34 to R37 come from the review of the plan of release 1.6 (the pixel readies after a ``comp_tready`` stall and the port handshakes at a reset, on a new layout), which worked the stall, reset, window, scan and timing cases through a cycle model of the blender made from the plan.
 Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the bench run or layout run that covers it.
 Bench runs are named by their plusarg.
 
@@ -185,6 +186,26 @@ Bench runs are named by their plusarg.
      - low
      - No coverage exclusion is written for the spare wrapper, and no mutation entry either. The mutant draw reads the RTL as Yosys does, which drops a module with no outputs, so no mutant can fall in the wrapper, and an entry that kept it out of mutation matched no instance and failed the mutant check.
      - the coverage and mutant checks in CI (``make ci``) on the release 1.4 RTL, with no exclusion and no mutation entry for ``hoc_spare_group``
+   * - R34
+     - The plan holds ``pass_tready`` and ``virt_tready`` low after every edge at which the output register holds, also where no beat is in stage 4 and the skid register is empty, so the pipeline does not stand. Beats are then refused while the output waits, and the pipeline runs empty once ``comp_tready`` rises: with bursty display traffic a cycle model took 44,266 cycles for 8,192 beats, against 43,853 with the readies held low only where the pipeline stands.
+     - medium
+     - The readies' next state is low only at an edge at which the output register holds and the skid register is full or fills, the cycles in which the pipeline stands (specification, Port timing repair).
+     - the latency check of every bench run, with the stalls of ``+test=backpressure``; tile time in ``+test=workload``
+   * - R35
+     - With registered readies and a fixed latency the readies must be low in the cycle after the skid register fills even where ``comp_tready`` is high again, so the interface's sentence that the block keeps the readies high while ``comp_tready`` is high cannot hold (nor did it in release 1.5).
+     - low
+     - The interface gives the cycle from which the readies are high again after ``comp_tready`` rises (interface, Latency and rates), and the specification the cycles in which they are low (specification, Mask and pixel path).
+     - the latency check of ``+test=backpressure``
+   * - R36
+     - ``comp_tready`` now reaches the D inputs of the two ready flip-flops, whose output pins lie far from it along the east edge, on top of some 75 hold selects and the skid register, against a pin-to-D budget of about 264 ps at 625 ps. Moving the flip-flops toward ``comp_tready`` would put the route on the ready outputs instead.
+     - medium
+     - No placement rule is added. ``comp_tready`` enters the readies' next state through the last gate, and the path is timed against the ``comp_`` input budget at both grades by the sign-off and by ``make neighbour-ports`` on the new layout; were it missed, the flip-flops would be placed between the two pins.
+     - ``make neighbour-ports`` and the sign-off of both grades on the layout of release 1.6
+   * - R37
+     - The plan puts its checks into the testbench, whose file is locked, does not show them failing, and leaves out resets at other phases: a fall during a stall with the skid register full, a configuration reset in each cycle of a window access, and a half-taken AXI4-Lite write.
+     - medium
+     - The checks are two monitors of their own, for the latency of every composited beat and for the handshakes from edge 5 after a fall to edge 5 after the rise, added with their steps to the patched copy's bench by the release's bench patch and active in every run. On release 1.5's RTL both fail (run record "Release 1.6"). The configuration reset run applies four resets at different phases of back-to-back AXI4-Lite traffic, and the core reset runs apply resets with tiles on display and ISP beats offered. A sweep of each edge, a reset in each cycle of a window access and a half-taken write are not run (section Weaknesses that remain).
+     - the latency and reset monitors in every bench run; ``+test=backpressure``, ``+test=core_reset``, ``+test=cfg_reset``, ``+test=both_resets``
 
 Weaknesses that remain
 ----------------------
@@ -214,4 +235,5 @@ Weaknesses that remain
 - In the sign-off command's mutant draw of seed 5, the bench catches 22 of 30 mutants over all modules, below the bar of 26 that seeds 0 to 4 and 6 to 8 meet (run record "Mutant draws for release 1.3"). The case ``pass_ends/mixed`` catches 5/6, which release 1.2's bench missed (21 of 30). Of the rest, 5/9 and 5/24 could be caught by stimulus, but only in the runs that read the locked case ``seam``, and every one of the twelve runs that the sign-off allows is taken. 5/3 and 5/25 lie in the requantizer's merge, which 8 columns never reach, and 5/1, 5/5, 5/10 and 5/17 change nothing that an output shows. No draw of seeds 0 to 8 placed a mutant on the ID constant.
 - The hold slack of release 1.3 at FF is 3.5 ps, against 5.9 ps in release 1.2, and its ``isp_`` inputs keep 7.95 ps of setup against the neighbours' clock at 625 ps. Both are met, but the top's flat timing was 4 to 6 ps worse on hold inside a block than the block alone in an earlier design on this kit.
 - Of the 1,616 hold buffers of release 1.3, 107 sit on scan hops.
+- The reset monitors of release 1.6 judge every reset in the bench runs, but no run sweeps a reset's fall across the cycles of a window access, a half-taken AXI4-Lite write or a stall with the skid register full (R37). A pixel beat that waits through a core reset is taken once the pairing rule has seen it, and no monitor checks the edge at which that happens.
 - The static IR drop stays under 3% at every activity estimated to be reachable (runs/ir_drop.rst), with the least margin beside the mask store in the north-east corner, east of the last VDD strap on M9.

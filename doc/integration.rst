@@ -143,6 +143,7 @@ Resets
 
 Each reset is active low, asserted and released at any time, and synchronized inside the block by its own clock.
 Both clocks must run while a reset is low.
+Edges below are counted on the reset's own clock, and the first edge after the input changes is edge 1.
 
 .. list-table::
    :header-rows: 1
@@ -152,10 +153,10 @@ Both clocks must run while a reset is low.
      - what the neighbours see
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - From 4 cycles after ``rst_n`` falls until 4 cycles after it rises, every stream's ``_tready`` and ``_tvalid`` are low. Then each input is dropped up to its next start beat, and tiles in flight are lost. The registers keep their values, and window accesses get SLVERR while the core is in reset.
+     - No stream transfers a beat from edge 5 after ``rst_n`` falls to edge 5 after it rises, because every stream's ``_tready`` and ``_tvalid`` are low. An ISP beat that waits is taken at edge 6 after the rise, and a pixel beat at edge 6 or later, once the pairing rule has seen it. Each input is then dropped up to its next start beat, and tiles in flight are lost. The registers keep their values, and window accesses get SLVERR while the core is in reset.
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles (16 ``clk`` cycles)
-     - From 4 ``cfg_clk`` cycles after ``cfg_rst_n`` falls until 4 after it rises, every AXI4-Lite ready and valid output is low. A response in flight is lost. The registers return to their reset values, so ENABLE clears and the core finishes its tiles in flight and takes no new ISP tile.
+     - No AXI4-Lite transfer is taken from edge 5 after ``cfg_rst_n`` falls to edge 5 after it rises, because every AXI4-Lite ready and valid output is low, and a request that waits is taken at edge 6 after the rise. A response in flight is lost. The registers return to their reset values, so ENABLE clears and the core finishes its tiles in flight and takes no new ISP tile.
    * - both
      - each its own
      - Both of the above. The weight memory keeps its contents.
@@ -230,10 +231,10 @@ These shares hold only if the top level joins every M9 strap of both nets along 
 Hand-off views
 --------------
 
-The block is released to chip integration as release 1.4 in the views below.
-``make views`` writes them from the flow's final stage into build/hoc/views, and rewrites a view only when its inputs change.
-Release 1.2's views were written at its release commit by the ECO stage's own target.
-Releases 1.3 and 1.4 are new layouts, so every view of each differs from the release before, while the LEF keeps the outline and every pin's layer and position.
+The block is released to chip integration as release 1.6 (ID 0x484F4304) in the views below.
+``make views`` writes them into build/hoc/views from the layout that ``make synth final`` builds, and rewrites a view only when its inputs change.
+Release 1.2's views were written at its release commit by the ECO stage's own target, and those of release 1.5 (ECO 2, ID 0x484F4303), which release 1.6 replaces, by ``make eco-views``.
+Releases 1.3, 1.4 and 1.6 are new layouts, so every view of each differs from the release before, while the LEF keeps the outline and every pin's layer and position.
 The inputs and the folder can be given as ``VIEWS_DB``, ``VIEWS_GDS`` and ``VIEWS_DIR``.
 
 .. list-table::

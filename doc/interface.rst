@@ -32,15 +32,18 @@ Clocks and resets
      - in, out
      - heads and tails of the 16 scan chains
 
-Each reset input passes a two-stage synchronizer of its own clock and a two-stage distribution tree, so the block's logic enters reset 4 cycles after the input falls and leaves it 4 cycles after the input rises.
+Each reset input passes a two-stage synchronizer of its own clock and a two-stage distribution tree.
+Counting the first edge of the reset's clock after the input changes as edge 1, the logic behind each reset clears at edge 5 after the input falls and runs again from edge 5 after it rises.
 While the logic behind a port is in reset, the port accepts nothing: every ``_tready``, ``_tvalid``, ``axil_*ready`` and response valid behind that reset is low.
+No port therefore takes a transfer from edge 5 after the input falls to edge 5 after it rises.
+An ISP beat or an AXI4-Lite request that waits through the reset is taken at edge 6 after the rise, and a pixel beat at edge 6 or later, once the pairing rule has seen it.
 
 Speed grades
 ------------
 
-Releases 1.3 and 1.4 each have two speed grades on one layout.
-Apart from the clock periods and the rates in cycles that follow from them (section Latency and rates), every port, register and cycle count in this document is the same at both grades and the same as in release 1.2.
-Release 1.4 changes nothing at the ports or in the register map. Only the source of the ID's revision field changes (section Registers), and ID reads 0x484F4302 as before.
+Releases 1.3 to 1.6 each have two speed grades on one layout.
+Apart from the clock periods and the rates in cycles that follow from them (section Latency and rates), every port, register and cycle count in this document is the same at both grades.
+Release 1.6 has the ports, register map and cycle counts of release 1.5, and ID reads 0x484F4304 (section Registers).
 
 .. list-table::
    :header-rows: 1
@@ -152,6 +155,8 @@ While ``_tvalid`` is low, ``_tdata``, ``_tlast`` and ``_tuser`` carry no meaning
    * - 12
      - ``isp_`` only: south edge
 
+A tile carries at most one of the west and east flags and one of the north and south flags.
+
 ``_tlast`` marks a tile's last beat. The block drives it on its outputs and does not read it on its inputs: an input tile is the fixed number of beats that follow and include a start beat.
 
 Tile tags
@@ -159,6 +164,7 @@ Tile tags
 
 The upstream numbers tiles with tags that increase by one, modulo 256, for every tile it sends, in the same sequence on ``isp_``, ``pass_`` and ``virt_``.
 Tag *a* is older than tag *b* when (*a* - *b*) modulo 256 is 128 or more.
+At a difference of 128 the ``pass_`` tile, and against a pixel tile the queued mask tile, is the older.
 The block echoes a tile's tag on its ``mask_`` and ``comp_`` start beats.
 
 ISP stream
@@ -181,7 +187,8 @@ Beat *k* carries pixel (*x*, *y*) = (*k* mod 24 - 4, *k* / 24 - 4) in tile coord
 
 A beat whose start bit is set begins a tile, also in the middle of another tile, whose beats then count for nothing.
 Beats that follow no start beat (after a reset, or after a tile's 576th beat) are taken and dropped.
-While ``CTRL.ENABLE`` is 0, the block finishes the tile that it is loading, then takes every later ISP beat and drops it.
+While ``CTRL.ENABLE`` is 0, the block finishes the tile that it is loading, then takes every later ISP beat, one a cycle, and drops it.
+In that state a start beat ends the tile being loaded, which is dropped, and begins none.
 
 Pixel streams
 ~~~~~~~~~~~~~
@@ -223,7 +230,7 @@ A mask tile is ready when its layer 4 has ended, and stays queued until a pixel 
 At the start of a pixel tile the block compares tags, in this order:
 
 1. If the ``pass_`` and ``virt_`` start beats carry different tags, the older stream's beats are dropped up to its next start beat, ``MISMATCH`` is incremented, and the comparison starts again.
-   Beats of either stream that follow no start beat are dropped in the same way.
+   Beats of either stream that follow no start beat are dropped in the same way, without a count.
 2. If no mask tile is queued, and the core is enabled or has a tile in flight, the pixel tile waits.
    If no mask tile is queued and the core is disabled with no tile in flight, the pixel tile is composited with a zero mask.
 3. If the oldest queued mask tile has the pixel tile's tag, they are paired.
@@ -237,7 +244,8 @@ Latency and rates
 
 A composited beat leaves exactly 6 cycles after its ``pass_`` and ``virt_`` beats are taken, while ``comp_tready`` stays high.
 A stream that is dropping beats can take the next start beat and the beat after it before the tile's mask is prepared. These two beats wait in the block, and the fixed latency holds from the tile's third beat.
-Within a paired tile the block keeps ``pass_tready`` and ``virt_tready`` high while ``comp_tready`` is high; between tiles it may hold them low until the next tile's mask is prepared.
+Within a paired tile the block keeps ``pass_tready`` and ``virt_tready`` high from the cycle after the one in which ``comp_tready`` rises, for as long as ``comp_tready`` stays high.
+Between tiles it may hold them low until the next tile's mask is prepared, for at most 66 cycles at one beat a cycle.
 The throughput requirement holds while the ISP delivers a tile's 576 beats within the last layer of the tile before (one beat in eight cycles or faster) and the display pipe takes one beat every 5.1 cycles on average at 1.475 GHz, or every 4.98 cycles at 1.6 GHz.
 A tile then takes at most 41,808 cycles at 1.475 GHz and 40,816 at 1.6 GHz.
 
@@ -265,6 +273,7 @@ The slave is clocked by ``cfg_clk``. Addresses are byte addresses on 16 bits, an
 The write address and data may arrive in either order or together.
 The slave serves one write and one read at a time, and answers each with OKAY (0) or SLVERR (2).
 Address bits 1:0 are ignored.
+A register write changes only the bytes whose ``axil_wstrb`` bit is 1, except a write to MISMATCH (section Registers).
 
 Registers
 ~~~~~~~~~
@@ -288,8 +297,8 @@ Registers
      -
      - 7:0
      - RO
-     - 0x02
-     - revision field, 0x03 from release 1.5 (ECO 2) on, 0x02 from release 1.2 (ECO 1) to release 1.4 and 0x01 in release 1.1. From release 1.4 on it is set in metal, and a change made in metal only may raise it. ID reads the same during and after either reset.
+     - 0x04
+     - revision field, 0x04 in release 1.6, 0x03 in release 1.5 (ECO 2), 0x02 from release 1.2 (ECO 1) to release 1.4 and 0x01 in release 1.1. From release 1.4 on it is set in metal, and a change made in metal only may raise it. ID reads the same during and after either reset.
    * - 0x0004
      - CTRL
      - 0
@@ -361,13 +370,13 @@ Registers
      - 15:0
      - RO, WC
      - 0
-     - tiles dropped or composited with a zero mask by the pairing rule, saturating at 0xFFFF; cleared by a core reset and, from release 1.5 on, by any write (up to release 1.4 a write is ignored)
+     - the events of steps 1, 4 and 5 of the pairing rule, saturating at 0xFFFF; cleared by a core reset and, from release 1.5 on, by any write (up to release 1.4 a write is ignored)
    * - 0x0020
      - TILES
      - 15:0
      - RO
      - 0
-     - mask tiles completed, modulo 65,536; cleared by a core reset
+     - tiles completed, each counted when its mask tile is ready, modulo 65,536; cleared by a core reset
    * - 0x2000 to 0x37FF
      - WEIGHT
      - 31:0
@@ -375,6 +384,7 @@ Registers
      - none
      - weight window: word *w* (0 to 767) at 0x2000 + 8 *w*, low half at +0, high half at +4
 
+Bits that the table does not list read as 0, and writes to them are ignored.
 A channel count of 0, or above 16, acts as 16.
 Writes to read-only registers and to unmapped addresses are ignored and answered OKAY. Reads of unmapped addresses return zero with OKAY.
 From release 1.5 on, a write to MISMATCH clears it and is answered OKAY, whatever its data and strobes. The configuration reset does not clear it.
@@ -436,6 +446,6 @@ Where requests meet
    * - configuration reset alone, for MISMATCH
      - MISMATCH keeps its count, because it counts on the core side
    * - requests waiting at the end of a configuration reset (release 1.5)
-     - they are taken in the first cycle after it, at the sixth ``cfg_clk`` edge after ``cfg_rst_n`` rises: a read of MISMATCH returns the count kept through the reset, a write to it clears it and is answered OKAY, a read taken with that write returns 0, and ID reads 0x484F4303
+     - they are taken in the first cycle after it, at the sixth ``cfg_clk`` edge after ``cfg_rst_n`` rises: a read of MISMATCH returns the count kept through the reset, a write to it clears it and is answered OKAY, a read taken with that write returns 0, and ID reads its reset value
    * - configuration reset during a write to MISMATCH (release 1.5)
      - the response is lost; MISMATCH is cleared if the register block decoded the write before the reset reached it, and keeps its count otherwise; a write answered OKAY has cleared it

@@ -6,6 +6,7 @@ For each 16 x 16 tile of the eighth-resolution mask it runs a four-layer 3 x 3 c
 It is one flat ASAP7 block of about 80,000 standard cells and 14 SRAM macros, closed at 1.475 GHz at the slow corner (SS, 0.63 V, 100 C).
 Release 1.3 adds a speed grade at 1.6 GHz, on one layout that must sign off at both clocks (section Speed grade at 1.6 GHz).
 Release 1.4 adds spare cells and a revision field that metal alone can change (section Spare cells and revision field).
+Release 1.6 repairs the timing of the pixel readies after a stall and of the port handshakes at a reset, on a new layout (section Port timing repair).
 The ports and registers are given in the interface document; this document gives the function, the organisation and the implementation plan.
 
 Data flow
@@ -552,8 +553,8 @@ Each of the two products is split into two partial products in one stage and sum
 
 The latency from a taken ``pass_`` and ``virt_`` beat to its ``comp_`` beat is fixed at 6 cycles while ``comp_tready`` stays high.
 The display pipe budgets it as fixed, so no release changes it.
-When ``comp_tready`` falls the pipeline holds its beats and ``pass_tready`` and ``virt_tready`` fall, and no beat is lost or repeated.
-The next tile's first rows of *h* are written into the line buffer during the current tile's last row, so the latency and the rate hold across tile boundaries.
+When ``comp_tready`` falls the pipeline holds its beats, ``pass_tready`` and ``virt_tready`` are low in each cycle in which it stands, and no beat is lost or repeated.
+The next tile's first rows of *h* are written into the line buffer during the current tile's last row, so the latency and the display's average rate hold across tile boundaries.
 
 Clocks and resets
 -----------------
@@ -587,7 +588,11 @@ Resets
 ~~~~~~
 
 Each reset input passes a two-stage synchronizer (``hoc_sync``) of its own clock and a two-stage distribution tree, whose last stage has one register for each unit.
-The units see an active-high synchronous reset, asserted 4 cycles of its clock after the input falls and released 4 cycles after the input rises.
+The units see an active-high synchronous reset from the last stage.
+Counting the first edge of the reset's clock after the input changes as edge 1, a unit clears at edge 5 after the input falls and runs again from edge 5 after it rises.
+The handshake registers of the ports (``isp_tready`` and the loader's copy of it, ``pass_tready``, ``virt_tready``, ``comp_tvalid``, ``mask_tvalid``, ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid`` and ``axil_rvalid``) clear on either stage of the tree, from edge 4 after the fall, and are released with their unit.
+No port therefore takes a transfer from edge 5 after the input falls to edge 5 after it rises.
+An ISP beat or an AXI4-Lite request that waits through the reset is taken at edge 6 after the rise, and a pixel beat at edge 6 or later, once the pairing rule has seen it.
 The core's distributed reset also reaches ``hoc_regs`` as ``core_in_reset``, read directly because the clocks are synchronous.
 No register has an asynchronous reset, and the memories are never cleared.
 
@@ -867,29 +872,53 @@ The standard-cell power is taken from the sustained workload's activity, and the
    :header-rows: 1
 
    * - layer
+     - direction
      - use
      - width (um)
      - pitch (um)
+     - joined by vias to
    * - M1, M2
+     - horizontal
      - rails along the rows
      - 0.018
      - 0.54
+     - each other
    * - M5
-     - straps, also over the macros' M4 supply pins
+     - vertical
+     - straps
      - 0.12
      - 5.4
+     - M2 rails
+   * - M5, over each macro and its 0.54 um halo
+     - vertical
+     - straps over the macro's M4 supply pins
+     - 0.12
+     - 1.8
+     - macro's M4 pins
    * - M6
+     - horizontal
      - straps
      - 0.288
      - 5.4
+     - M5 straps of both kinds
+   * - M7
+     - vertical
+     - straps
+     - 0.544
+     - 5.4
+     - M6 straps
    * - M8
-     - mesh, in the gaps between the M6 pairs
+     - horizontal
+     - straps
      - 1.6
-     - 21.6
+     - 5.4
+     - M7 straps
    * - M9
-     - mesh carrying the supply pins
+     - vertical
+     - straps carrying the supply pins
      - 1.6
      - 21.6
+     - M8 straps
 
 Clock tree
 ~~~~~~~~~~
@@ -1025,7 +1054,9 @@ The trial of release 1.2's RTL, synthesized and laid out at 625 ps, had no faili
 
 A ready input cannot be registered before it is used.
 When ``comp_tready`` falls in cycle *t*, the output stage must hold beat *k* in that cycle, and with the ready registered it would still see cycle *t* - 1 and load beat *k* + 1 over beat *k*.
-``comp_tready`` and ``mask_tready`` therefore drive only one hold select for each output bit and the skid register, through duplicated buffers, and the output and skid stages are placed beside their pins.
+``comp_tready`` therefore drives only the hold select of each output bit, the skid register and, through one gate, the next state of ``pass_tready`` and ``virt_tready``.
+``mask_tready`` drives only the hold select of each ``mask_`` output bit and the mask stream's own registers.
+Both reach their loads through duplicated buffers, and the output and skid stages are placed beside their pins.
 The beat counters, ``_tlast`` and the tag sequencing follow a registered taken flag, with their next state computed ahead.
 
 Budgets at 625 ps
@@ -1256,7 +1287,7 @@ Each bit is a pair of tie cells, a TIEHIx1 ``bitN_high`` and a TIELOx1 ``bitN_lo
 The two cells of a pair stand side by side in one row, the high cell west of the low one, so that a metal edit of a few microns moves the bit from one to the other.
 The eight pairs are placed beside the read multiplexer that takes the bits, once global placement has put it, and fixed.
 They are held like the spare cells, so that the open cell of each pair stays.
-The field reads 0x02, so ID still reads 0x484F4302.
+The field reads 0x02 in release 1.4, so ID reads 0x484F4302 as in release 1.3.
 
 Targets of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1339,3 +1370,29 @@ Where the counter lies farther than 38 um from the decode, the clear crosses on 
 The touched nets are routed on M2 to M4 alone, so that only M1 to M4 and V1 to V3 change, seven masks; the layer check (``make eco-layers``) compares every net's wires and vias layer by layer with the start.
 The dry runs and the prediction are in run record "ECO 2 prediction", and the ECO's sign-off configurations freeze M5 to M9, V4 to V8, the base layers, ports, pins, pin order, outline and clock tree of release 1.4.
 
+Port timing repair
+------------------
+
+Release 1.6 is release 1.5's RTL (ECO 2, a write to MISMATCH clears it) with two repairs at the ports, synthesized and laid out anew, closed at 625 ps and signed off at 1.6 GHz and at 1.475 GHz.
+It replaces release 1.5 and keeps its ports, pins, outline, register map, function, tile cycle counts and 16 scan chains.
+The revision field is set to 0x04 by the tie pairs of the new layout, not by a change in metal, so ID reads 0x484F4304.
+Release 1.6 must meet the targets of release 1.4 at both grades (section Targets of release 1.4), with the tie pairs reading 0x04.
+
+Readies after a stall
+~~~~~~~~~~~~~~~~~~~~~
+
+``pass_tready`` and ``virt_tready`` are flip-flops whose next state comes from the beats held in each input buffer, the feathered mask values at hand and the tile's beat count.
+While the output register holds a beat (``comp_tvalid`` high and ``comp_tready`` low), a beat leaving stage 5 goes into the skid register, and the pipeline stands in every cycle in which the skid register is full.
+A beat taken at the start of such a cycle would wait in its input buffer and leave 7 cycles after its take.
+The next state of both readies is therefore low at every edge at which the output register holds and the skid register is full or fills, within a tile and between tiles, so no ``pass_`` or ``virt_`` beat is taken while the pipeline stands.
+When ``comp_tready`` is sampled high again at edge *R*, the readies are loaded by the usual rule at *R*, and within a paired tile a beat can be taken at edge *R* + 1, when the pipeline advances again.
+Every beat taken while ``comp_tready`` stays high until it leaves then comes out exactly 6 cycles after its take.
+``comp_tready`` reaches the two ready flip-flops through one gate (section RTL changes) and is timed against the ``comp_`` input budget at both grades.
+
+Handshakes at a reset
+~~~~~~~~~~~~~~~~~~~~~
+
+The units clear on the leaf, the last stage of the reset tree, at edge 5 after the input falls (section Resets).
+A port whose handshake registers cleared on the leaf alone would still have its ready or valid high as sampled at edge 5, so a transfer could be taken there and lost as the unit clears at the same edge.
+The handshake registers of the ports therefore also clear on the root, the stage before the leaf, so that they clear one edge before their unit (section Resets), while the units' other registers keep the leaf alone.
+In the cycle between edges 4 and 5 after the fall a unit runs with its port's handshake registers already low, and whatever it does then is cleared at edge 5.
