@@ -4,7 +4,7 @@ SPARE_NETLIST ?= $(HOC_BUILD)/synth/hoc.v
 SPARE_DEF ?= $(HOC_BUILD)/final/hoc.def
 SPARE_SITES ?= $(HOC_BUILD)/flow/reports/spare_sites.txt
 SPARE_CHAINS ?= $(HOC_BUILD)/flow/reports/scan_chains_tree.txt
-REVISION_VALUE ?= 0x02
+REVISION_VALUE ?= 0x04
 SPARE_LOG = $(CHECK_LOGS)/spares_$(SPARE_STAGE).log
 
 # The expected count is that of the groups instantiated in the top, so that a group that synthesis
