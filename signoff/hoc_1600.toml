@@ -22,7 +22,7 @@ vars = { CLOCK_PERIOD_PS = "625" }
 
 # the workload's activity at the grade's clock
 [power]
-workload = "test=workload +period_ns=0.625"
+workload = "test=workload,cases= +period_ns=0.625"
 
 # goals of release 1.3 at 1.6 GHz (specification, Speed grade at 1.6 GHz)
 [[goal]]
