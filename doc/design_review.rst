@@ -229,6 +229,8 @@ Weaknesses that remain
   - 7/99, the reset of ``done_wait``: a reset of 8 cycles clears it through its own commit on the second edge.
   - 1/18, the next queue position of an early-started head: after a discard the following tile ends one cycle later, with the same data, and neither document gives a cycle count for that case.
 
+  - 0/100 in release 1.6, the port reset value of the loader's copy of ``isp_tready``: held high through a core reset, the copy sets the loader's taken flag at the first edge after the reset while ``isp_tready`` is still low, so the ISP beat that waits is taken twice. The loader drops every beat up to a start beat after a reset, and a start beat taken twice begins its tile twice, and no run of the bench shows a difference at the outputs.
+
   The case that catches 1/19 is timed by a figure read off the present RTL (42 cycles after a held tile's last beat), so it can stop reaching its case if the display timing moves.
 - The SRAM clock gates take their clock about 50 ps before the registers' mean, and their enables keep at least 93 ps of setup slack at SS only because each comes from registers through a short decode. The bench cannot see a gate that closes too late, since the models are timed at zero delay.
 - Of the 1,509 hold buffers of release 1.1, 861 sit on paths from input ports, 374 on SRAM inputs and 150 between ``cfg_clk`` and ``clk`` registers, and 93 on scan hops.

@@ -215,7 +215,7 @@ Pixel 0 of a beat is the left one.
 ``pass_`` and ``virt_`` beats are paired one to one and composited into one ``comp_`` beat.
 While the two streams run in step, a ``pass_`` beat and a ``virt_`` beat are taken in the same cycle and ``pass_tready`` equals ``virt_tready``.
 While one stream's beats are dropped by the pairing rule, only that stream's ``_tready`` is high.
-While one stream has delivered more beats of a tile than the other and ``comp_tready`` is high, only the other stream's ``_tready`` is high until they are in step again, also when the beat still missing is the tile's last.
+While one stream has delivered more beats of a tile than the other, only the other stream's ``_tready`` is high until they are in step again, also when the beat still missing is the tile's last, in the cycles that section Latency and rates gives.
 
 Mask stream
 ~~~~~~~~~~~

@@ -59,3 +59,9 @@ r15_release_1600,2026-12-24,50a1937,release sign-off of ECO 2,9.6,0,4.9,0,0,7854
 r15_release_1475,2026-12-24,50a1937,release sign-off of ECO 2,62.6,0,4.9,0,0,78546,14085.5,"signoff run signoff/hoc_eco2.toml --release -j 8 in the same clone: SIGNOFF PASS, 30 passed, nothing open"
 r15_ci,2026-12-24,0d1fbdd,CI,,,,,,,,"CI in a clean clone with HOME unset: 34 of 34 steps pass in 35.3 min, eco-equiv-release among them (EQUIVALENT to the patched RTL, NOT-EQUIVALENT to release 1.4's under the configuration-clock job)"
 r15_closing,2026-12-25,0d1fbdd,whole sign-off of release 1.4 and ECO 2,9.6,0,4.9,0,0,78546,14085.5,"make signoff SIGNOFF_ARGS=""-j 8 --record"" from a clean clone: exit 0 in 146 min; DEFs 7000f7fc and e7365d73 as before; SIGNOFF PASS hoc_1600 and hoc (28 passed), hoc-eco2-1600 and hoc-eco2 (29 passed), eco-equiv-release and both views checks pass; no row of runs/signoff.csv changed"
+r16_layout,2026-12-25,7a25403,routed layout of release 1.6,12.98,,8.79,0,0,75875,13992.8,"flow's own report after routing; first layout of the plan's first rule (readies low whenever the output register holds): +2.36 and +9.44; release 1.4: +6.77 and +12.27"
+r16_slack_1600,2026-12-25,7a25403,sign-off slack at 1.6 GHz,18.97,0,2.44,0,0,75875,13992.8,"signoff run signoff/hoc_1600.toml --only slack,electrical on the layout of 7a25403; comp_tready to the ready flip-flops +114.6 ps against the neighbours' clock"
+r16_slack_1475,2026-12-25,7a25403,sign-off slack at 1.475 GHz,71.9,0,2.44,0,0,75875,13992.8,"signoff run signoff/hoc.toml --only slack,electrical on the same layout"
+r16_closing_first,2026-12-25,09d6ef6,whole sign-off of release 1.6,18.97,0,2.44,0,0,75875,13992.8,"make signoff from a clean clone: DEF 1463044c, every own check passed; SIGNOFF FAIL hoc_1600 on power, ir and goals (the power workload named test=workload, not the copy's test=workload,cases=); stopped during hoc"
+r16_ci,2026-12-25,4203859,CI,,,,,,,,"CI in a clean clone with HOME unset: 30 of 30 steps pass in 48.4 min beside the closing run"
+r16_closing,2026-12-25,4203859,whole sign-off of release 1.6,18.97,0,2.44,0,0,75875,13992.8,"make signoff SIGNOFF_ARGS=""-j 8 --record"" from a clean clone: exit 0 in 124.7 min; DEF 1463044c; SIGNOFF PASS hoc_1600 (28 passed, 90.21 mW) and hoc (28 passed, setup +71.9 ps, 83.32 mW); every own check and the views check pass"

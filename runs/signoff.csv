@@ -1,19 +1,19 @@
 name,figure,value
 hoc,bench_latency_cycles,6
 hoc,bench_tile_cycles,40216
-hoc,cell_area_um2,14085.5
+hoc,cell_area_um2,13992.8
 hoc,core_area_um2,34292.2
 hoc,die_area_um2,35943.8
 hoc,excepted_endpoints,8
 hoc,exceptions,10
-hoc,hold_slack_ns,0.004411
+hoc,hold_slack_ns,0.002436
 hoc,max_delays_ns,2.0339
 hoc,period_ns,0.677965
-hoc,power_mw,82.1888
-hoc,setup_slack_ns,0.062835
-hoc,synth_cells,71905
+hoc,power_mw,83.3159
+hoc,setup_slack_ns,0.071935
+hoc,synth_cells,70204
 hoc,timed_endpoints,89328
-hoc,wire_length_um,543532
+hoc,wire_length_um,531020
 hoc-eco1,bench_latency_cycles,6
 hoc-eco1,bench_tile_cycles,40216
 hoc-eco1,cell_area_um2,13852.4
@@ -61,16 +61,16 @@ hoc-eco2-1600,timed_endpoints,89329
 hoc-eco2-1600,wire_length_um,544615
 hoc_1600,bench_latency_cycles,6
 hoc_1600,bench_tile_cycles,40216
-hoc_1600,cell_area_um2,14085.5
+hoc_1600,cell_area_um2,13992.8
 hoc_1600,core_area_um2,34292.2
 hoc_1600,die_area_um2,35943.8
 hoc_1600,excepted_endpoints,8
 hoc_1600,exceptions,10
-hoc_1600,hold_slack_ns,0.004411
+hoc_1600,hold_slack_ns,0.002436
 hoc_1600,max_delays_ns,1.875
 hoc_1600,period_ns,0.625
-hoc_1600,power_mw,88.9887
-hoc_1600,setup_slack_ns,0.009869
-hoc_1600,synth_cells,71905
+hoc_1600,power_mw,90.2053
+hoc_1600,setup_slack_ns,0.01897
+hoc_1600,synth_cells,70204
 hoc_1600,timed_endpoints,89328
-hoc_1600,wire_length_um,543532
+hoc_1600,wire_length_um,531020
